@@ -1,0 +1,715 @@
+Thermal-CTX specification
+=========================
+
+Thermal-CTX is the context-to-page translator in the host interface of a 400G
+DPU. It takes a 28-bit context key and returns the 52-bit host page frame that
+the host's hash table holds for it. A shared top (``thermal_ctx``) hashes each
+key to one of eight banks. Each bank (``ctx_bank``) caches 256 buckets of the
+host table in SRAM, answers hits from them and, on a miss, walks the bucket's
+overflow chain in host memory over a 512-bit AXI4 read port. The bank is
+hardened once and placed eight times. The whole block is about 224,000 cells
+and 40 SRAMs, and it is signed off in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
+
+What the block does at its ports, including the encodings, the configuration
+registers, the bucket format in host memory and the outcome of every case in
+which requests meet, is given in the Thermal-CTX interface document. This
+specification describes how the design does it.
+
+
+Function and rates
+------------------
+
+Lookups and configuration packets arrive on one valid/ready port (``lk_``),
+and each gets exactly one tagged response, in any order. The block accepts one
+packet per cycle. At 1.0 GHz that covers the 595 Mpps of 400GbE with room to
+spare, and one 64-byte bucket per cycle on the fill path matches the 64 GB/s
+of PCIe Gen5 x16.
+
+A hit is answered in 9 cycles against a limit of 12. Misses are bounded by
+walks, not by bandwidth. Each bank has ``WALKS`` walk entries, and a walk has
+one read outstanding, so with a host round trip of R cycles the block can
+complete up to ``8 * WALKS`` misses per R cycles (128 at 16 walks). The
+specification's goal is at least 90% of that.
+
+The testbench measures these figures in its workload run:
+
+=========================  =================================================================
+Figure                     How it is measured
+=========================  =================================================================
+hit_latency_cycles         one hit with no other traffic, accept edge to response edge
+lookups_per_cycle          lower of two all-hit streams with ``lk_req_valid`` held high,
+                           one of random keys and one of a single key
+misses_per_rtt             misses completed per 400 cycles in the steady state of an
+                           all-miss stream of random keys, host round trip 400 cycles
+                           from AR transfer to beat, returns reordered
+walks                      ``WALKS``
+=========================  =================================================================
+
+The workload run also has an idle window, with the ports idle and the
+configuration held, which gives the idle power.
+
+
+Hash and bucket index
+---------------------
+
+The top hashes the key in two pipeline stages. The first adds the seed and the
+second mixes the sum with two rotations of itself:
+
+::
+
+    m = (key + seed) mod 2^28
+    h = m ^ rotl28(m, 5) ^ rotl28(m, 13)
+    b = h mod 2^size
+
+``b`` is the key's primary bucket. Its low three bits pick the bank, the next
+eight the set inside the bank, and the rest (up to bit 23) form the 13-bit
+bucket tag that the bank keeps beside the cached bucket. The bucket's address
+is ``(base + b) * 64``, with ``base`` held as address bits 47:6. The mixing
+step is one to one on 28 bits, so a fixed seed never makes two keys collide in
+``h``, and the host can change the seed to spread keys differently. Because the
+bank comes from the low bits, a table of any size uses all eight banks.
+
+The size runs from 3 (8 buckets, one set per bank) to 24 (16 M buckets, a
+1 GiB table). Below a size of 11 the high set bits are 0 and only part of each
+bank's cache is used.
+
+Here is one key worked by hand, with seed 0x00ABCDE, size 16 and a table base
+of 0x0001000000 (base register 0x40000).
+
+===============================  ==================================
+Step                             Value
+===============================  ==================================
+key                              0x1234567
+m = key + seed                   0x12E0245
+rotl28(m, 5)                     0x5C048A2
+rotl28(m, 13)                    0x048A25C
+h                                0x4A6E8BB
+b = h mod 2^16                   0xE8BB
+bank = b[2:0]                    3
+set = b[10:3]                    0x17 (23)
+btag = b[23:11]                  0x01D (29)
+address = (0x40000 + b) * 64     0x00013A2EC0
+===============================  ==================================
+
+In binary, m is ``0001 0010 1110 0000 0010 0100 0101``. Rotating left by 5
+moves the top five bits ``00010`` to the bottom and gives
+``0101 1100 0000 0100 1000 1010 0010``, and rotating by 13 gives
+``0000 0100 1000 1010 0010 0101 1100``. The XOR of the three is
+``0100 1010 0110 1110 1000 1011 1011``. If bank 3 gives this miss walk 5, the
+read goes out with ARID ``{3'b011, 5'b00101}`` = 0x65.
+
+
+Units
+-----
+
+The top holds the front end, the response merge, the read port, a reset
+pipeline and the eight banks.
+
+============  ==============  ================================================================
+Unit          Place           Holds
+============  ==============  ================================================================
+ctx_front     west end        input register with one skid entry, opcode decode, configuration
+                              registers, two hash stages, bank steering, a request queue of 4
+                              per bank with 8 request credits towards the bank, and the drain
+                              logic for configuration writes, INVALIDATE_ALL and FENCE
+ctx_merge     west end        an 8-deep response FIFO per bank, a round-robin merge of those
+                              and of the front end's own DONE and BAD_OP responses into the
+                              ``lk_rsp`` register, and the response credits back to each bank
+ctx_axi       east end        2 AR slots per bank with read credits, a round-robin read
+                              arbiter into the AR register, and the R beat register, which
+                              drives the fill bus with a per-bank valid decoded from RID[7:5]
+reset         west and east   the pin registers of ``rst_n`` and the pipeline to each bank
+============  ==============  ================================================================
+
+``lk_req_ready`` is a register. It falls when the steering stage holds a packet
+whose bank queue is full, during a drain and in reset. The hash stages and the
+input register stall behind the steering stage, and the skid entry takes the
+packet accepted in the cycle when ready falls. A packet for a full bank
+therefore holds the port for every bank. We accept this head-of-line stall
+because ready cannot depend on the bank: the bank is known only after two hash
+stages, and a ready decided from the raw key would leave about 170 ps for the
+hash after the 400 ps input and output budgets.
+
+The top sends each bank the key, tag, opcode, set and bucket tag of its
+packets, and drives the table base, chain limit and a one-cycle valid clear
+(``cfg_clear``) to all banks. The base and chain limit are static between
+drains.
+
+Each bank holds these units.
+
+=================  ===========================================================================
+Unit               Holds
+=================  ===========================================================================
+bank_port          the 8-deep request FIFO, fill capture, and the response and read-request
+                   output registers with their credit counters (free-running clock)
+bank_lookup        input arbitration, SRAM access, four slot comparators, the tag and valid
+                   check, and the response or the hand-off to the walker
+bank_walker        ``WALKS`` walk entries with their waiters, four fill-path comparators, the
+                   miss queue of 8 and the bank's in-order response path
+bank_valid         256 valid bits in flops, one per set
+ctx_sram_256x128   four data SRAM wrappers around ``fakeram_256x128``
+ctx_sram_256x32    one tag SRAM wrapper around ``fakeram7_256x32``
+ctx_clock_gate     the clock gate wrapper around ``ICGx1_ASAP7_75t_R``
+=================  ===========================================================================
+
+Input arbitration in ``bank_lookup`` takes, highest first, a fill install
+(an SRAM write), a replay (a keyed waiter or the miss queue's head) and a new
+request from the input FIFO. The SRAMs have one port, so this is also the SRAM
+arbitration.
+
+
+Bank ports
+~~~~~~~~~~
+
+The bank's ports are the same for all eight instances. ``bank_id`` is tied at
+the top, and the bank forms its bucket number as ``{btag, set, bank_id}``.
+Every output is a flop, and every input is captured in a flop of
+``bank_port`` before use. Credit pulses are registered at both ends.
+
+================  ====  =====  ===================================================================
+Port              Dir   Width  Description
+================  ====  =====  ===================================================================
+clk               in    1      clock, pin at the middle of the port edge
+rst_n             in    1      the top's pipelined reset, synchronous, active low
+scan_en           in    1      scan shift enable, also the test enable of every clock gate
+scan_in           in    16     chain inputs
+scan_out          out   16     chain outputs
+bank_id           in    3      instance number, tied at the top
+req_valid         in    1      one request from the top's queue
+req_op            in    1      0 LOOKUP, 1 INVALIDATE_KEY
+req_key           in    28     key
+req_tag           in    10     tag
+req_set           in    8      set
+req_btag          in    13     bucket tag
+req_credit        out   1      pulse, one entry of the request FIFO freed (the top starts with 8)
+rsp_valid         out   1      one response
+rsp_tag           out   10     tag
+rsp_status        out   3      status
+rsp_frame         out   52     frame
+rsp_flags         out   8      flags
+rsp_credit        in    1      pulse, one entry of the top's response FIFO freed (the bank
+                               starts with 8)
+ar_valid          out   1      one read request
+ar_walk           out   5      walk number
+ar_addr           out   42     address bits 47:6
+ar_credit         in    1      pulse, one of the top's two AR slots for this bank freed (the
+                               bank starts with 2)
+fill_valid        in    1      one R beat for this bank
+fill_walk         in    5      RID[4:0]
+fill_resp         in    2      RRESP
+fill_data         in    512    RDATA, shared by all banks
+cfg_base          in    42     table base, static between drains
+cfg_chain_limit   in    3      chain limit, static between drains
+cfg_clear         in    1      one-cycle pulse that clears every valid bit
+================  ====  =====  ===================================================================
+
+
+Pipeline and hit latency
+------------------------
+
+Latency is counted from the edge that accepts the request to the edge after
+which ``lk_rsp_valid`` is high, with no contention.
+
+====  ==========================================================
+Edge  Stage
+====  ==========================================================
+1     front-end input register
+2     hash stage 1 (seed add)
+3     hash stage 2 and steering into the bank's queue
+4     bank input register, after crossing the spine
+5     SRAM read
+6     slot compare and frame select
+7     bank response register
+8     top response FIFO, after crossing the spine
+9     merge and ``lk_rsp`` output register
+====  ==========================================================
+
+That is 9 of the 12 cycles allowed. The 3 spare cycles are kept for a spine
+station in each direction, if flat timing shows that the far banks need them,
+and for one register after the SRAM read if the SRAM's clock-to-output and the
+compare do not fit in one cycle. Every bank gets the same stations, so the
+latency never depends on the bank. Any station added on the spine comes out of
+these spare cycles, because the packet pipeline fixes both the one-per-cycle
+acceptance and the 12-cycle limit.
+
+The valid bit is read at the compare stage from the flops, so a request one
+cycle behind an INVALIDATE_KEY already sees the clear. When a clear and a set
+of the same valid bit fall in one cycle, the clear wins. At the compare stage a
+request is handled as follows, with ``cached`` meaning that the set's valid bit
+is 1 and its tag word equals the request's bucket tag.
+
+==================================================  =============================================
+Request and state                                   Result
+==================================================  =============================================
+INVALIDATE_KEY                                      clear the set's valid bit whatever bucket it
+                                                    holds, mark the walks of the bucket, and send
+                                                    DONE into the response path
+LOOKUP, cached, a slot matches                      HIT with the lowest matching slot
+LOOKUP, cached, no match, link not valid            NOT_FOUND
+LOOKUP, cached, no match, link valid, limit 0       CHAIN_LIMIT
+LOOKUP, cached, no match, link valid, limit 1-4     overflow miss, walk from the link with one
+                                                    link counted
+LOOKUP, not cached                                  primary miss
+==================================================  =============================================
+
+Credits carry the flow control over the spine, so every bank port is
+registered at both ends. The response credit loop is 6 cycles with a spine
+station each way and a registered credit counter, and the response FIFO of 8
+covers it, so one bank alone can return a response in every cycle. The bank's
+8-deep request FIFO covers the request credit loop in the same way. A FIFO of
+4 would hold a single hot key to 0.67 lookups per cycle.
+
+
+Memories and bucket format
+--------------------------
+
+A bucket is 64 bytes: four 112-bit slots (key, flags, frame, valid bit and
+reserved bits) and a link word, as laid out in the interface document. The
+bank stores it across five SRAMs at the address of its set.
+
+================  ======================================================================
+Memory            Contents at address ``set``
+================  ======================================================================
+data SRAM i       bits 111:0 slot ``i``, bits 127:112 link bits ``[16*i+15 : 16*i]``
+tag SRAM          bits 12:0 bucket tag, bits 31:13 zero
+bank_valid        ``valid[set]``, in flops
+================  ======================================================================
+
+Splitting the slots this way puts each slot comparator beside its own SRAM,
+and the link is reassembled from the four top fields. A bank holds one bucket
+per set, so the cache is direct-mapped with 256 entries a bank and 2,048 in
+all.
+
+The wrappers pass the kit macro's ports (``rd_out``, ``addr_in``, ``we_in``,
+``wd_in``, ``clk``, ``ce_in``). Read data is valid in the cycle after a read
+(``ce_in`` 1, ``we_in`` 0) and unknown otherwise, and a write returns no read
+data. ``ce_in`` is held low when the SRAM is idle. The valid bits are in flops
+rather than in the tag SRAM so that INVALIDATE_ALL and reset clear all 256 in
+one cycle.
+
+
+Miss protocol
+-------------
+
+A miss is handed to ``bank_walker``. A walk follows one key's chain from its
+primary bucket, one read at a time, and keeps its outcome until every request
+waiting on it has been answered. The hard parts are merging misses without
+losing any, keeping the cache and the answers consistent across
+invalidations, and never blocking the fill path.
+
+Walk entries
+~~~~~~~~~~~~
+
+================  ============================================================================
+Field             Meaning
+================  ============================================================================
+busy              the entry is in use
+key               the key K that the walk looks for
+primary bucket    set and bucket tag where the chain starts
+address           address of the bucket being read or to be read next
+count             links followed so far, 0 to 4
+installing        the walk holds its set and may write the primary beat into the SRAMs
+marked            an invalidation has hit the walk, and its restart is pending
+read state        needs read, read outstanding or finished
+outcome           status, frame and flags, once finished
+tag waiters       up to 4 tags of other lookups of K, besides the originator's tag
+keyed waiters     up to 2 {key, tag} pairs of lookups of other keys in the same bucket
+================  ============================================================================
+
+An entry holds close to 300 flops, most of them in the outcome, the address
+and the keyed waiters.
+
+Joining and starting walks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a miss of key K in set s with bucket tag t, the first rule that applies
+decides.
+
+====  ============================================================  =========================================
+Rule  Condition                                                     Action
+====  ============================================================  =========================================
+1     a busy walk has key K and primary bucket (s, t)               join it as a tag waiter
+2     primary miss, s is held by an installing walk of bucket t     join it as a keyed waiter
+3     primary miss, s is held by an installing walk of another      start a non-installing walk at the
+      bucket                                                        primary address
+4     primary miss, s is not held                                   start an installing walk at the primary
+                                                                    address, which holds s
+5     overflow miss that could not join                             start a non-installing walk at the link
+                                                                    address with count 1
+====  ============================================================  =========================================
+
+Rule 1 covers overflow misses too, so repeated lookups of a key found in an
+overflow bucket share one read of each bucket. When the chosen walk has no
+room for the waiter, or no walk is free, the miss goes to the miss queue.
+
+Keyed waiters join only an installing walk of their own bucket. A miss on a
+set held by another bucket starts a non-installing walk instead, which reads,
+compares and follows links like any walk but never writes the SRAMs. We chose
+this because joining the set's walk across buckets can starve. With keys A, B
+and C in three buckets of one set, B and C would join A's walk, B would replay,
+miss again and rejoin because the set is still held for C, and so on. With all
+walks held and the miss queue full, the bank would stop.
+
+Fills
+~~~~~
+
+A walk's read goes out with ARID ``{bank, walk}``, so IDs are unique in flight
+and beats may return in any order. Fills are never refused. ``bank_port``
+captures the beat, and in the next cycle the fill takes the SRAM port ahead of
+all lookups. The four fill-path comparators match the walk's key against the
+beat whatever bucket of the chain it is, and the outcome is stored in the walk
+entry until the response path has room. A full response path therefore never
+blocks a fill.
+
+On a fill, the walk does the first of these that applies:
+
+* If it is marked, it discards the beat, clears the mark, goes back to its
+  primary address with count 0 and issues a new read. It keeps its installing
+  state.
+* If RRESP is an error, the outcome is BUS_ERROR and nothing is installed.
+* Otherwise the beat is compared. A slot match gives HIT, a null link
+  NOT_FOUND, a valid link with the count below the chain limit a read of the
+  next bucket with the count raised by one, and a valid link at the limit
+  CHAIN_LIMIT. If the count is 0 and the walk is installing and unmarked in
+  the install cycle, the beat is also written into the SRAMs and the set's
+  valid bit is set.
+
+A link that loops back is followed like any other, and the count ends it.
+
+Once an installing walk's primary beat is installed, or its primary read has
+failed, its keyed waiters replay through ``bank_lookup`` as fresh lookups, where
+they hit or miss like any other request. The walk stops holding the set once
+the last keyed waiter has been issued for replay. Because a set has one
+installing walk at a time, a later fill can never overwrite a bucket whose
+waiters have not yet replayed. Keyed waiters are never answered from the walk's
+outcome, so a read error reaches only the lookups of the walk's own key.
+
+The outcome goes to the originator and each tag waiter, one response per cycle.
+A walk with a stored outcome still takes tag waiters under rule 1, which are
+answered from that outcome. The walk is freed when all its own-key responses
+have been sent and all its keyed waiters have been issued for replay.
+
+Invalidation
+~~~~~~~~~~~~
+
+INVALIDATE_KEY travels in order with the lookups of its bank. At the compare
+stage it clears the set's valid bit and marks every busy walk whose primary
+bucket is the key's, in whatever state the walk is and wherever it is along
+the chain. A walk with a read outstanding then discards its next fill and
+restarts. A finished walk whose outcome has not all been sent discards the
+outcome and restarts at once. Requests that joined before or after the mark
+are answered from the restarted walk. When a mark and a fill of the same walk
+fall in one cycle, the mark wins.
+
+A marked walk restarts at its primary bucket with its count cleared, because a
+link that it read before the invalidation may point at a bucket that the host
+has since freed. A restarted walk installs its primary beat only if it still
+holds the set, since after releasing the set another walk may have installed a
+different bucket whose waiters have not yet replayed.
+
+The DONE of INVALIDATE_KEY leaves through the bank's in-order response path. A
+walk outcome that enters the path in the same cycle as the DONE goes ahead of
+it, and no outcome of a marked walk enters the path before its restart. So no
+response that leaves after the DONE carries an entry that the invalidation
+removed.
+
+INVALIDATE_ALL, FENCE and every configuration write drain the whole block.
+``ctx_front`` stops accepting, waits until every earlier packet has been
+answered, acts and answers DONE itself. No walk is busy after a drain.
+INVALIDATE_ALL and every write of the base, size or seed send ``cfg_clear``,
+which clears every valid bit of every bank in one cycle.
+
+Miss queue and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The miss queue holds 8 misses as ``{key, tag, set, btag}``, never a link or an
+address. Its head replays through ``bank_lookup`` as a fresh lookup once a walk
+or a waiter slot has been freed since the head was queued or last tried. A
+replay that still finds no room goes to the tail. A queued overflow miss
+therefore starts again from its primary bucket and cannot follow a link read
+before an invalidation.
+
+Pipeline results (HIT, NOT_FOUND, CHAIN_LIMIT, DONE) and walk outcomes share
+one in-order response path to the response register, which sends against the
+8 response credits. The bank takes a request from its input FIFO only if the
+miss queue can hold every request already in the pipeline and the response
+path has room for their responses. Hits keep flowing while walks are busy, and
+only a full miss queue or a full response path stops the bank taking requests.
+Its queue in the top then fills, and the lookup port stalls as described for
+``ctx_front``.
+
+
+Protocol model check
+--------------------
+
+The miss protocol is model-checked in Murphi before the walker and
+invalidation RTL are written. There are two models, each at the smallest size
+at which requests collide: one bank, two sets and two walks, with keys placed
+so that two share a bucket and a third bucket shares their set. That is the
+least needed for keyed waiters, for rule 3 and for the starvation case that
+rule 3 removes.
+
+``model/bank_messages.m`` is a model of the messages: requests, reads, fill
+beats, invalidations and responses. A message that a state does not expect is
+an error. ``model/bank_pipeline.m`` is a cycle model of the bank pipeline, which
+reads the walk table and valid bits at the compare stage and writes them
+later. It holds all the bank's tables, with only the stalls and bypasses stated
+above. Both models check ownership (one installing walk per set, and only the
+holder writes the set), data (every response matches host memory, and none
+after a DONE carries an invalidated entry), order (one response per request,
+and outcomes ahead of a DONE in the same cycle) and the absence of deadlock.
+``make model`` runs them outside CI, and each must finish within five minutes.
+What they find and leave out will be recorded in this section once they have
+been run, and each counterexample will become a testbench case.
+
+
+Clocking
+--------
+
+There is one clock, ``clk``, with no asynchronous clocks. Scan shift runs on
+the same pin at 100 MHz.
+
+The top's ``clk`` pin is on the west edge at the spine. A trunk runs along the
+spine to its centre, and a balanced tree from there serves the eight bank clock
+pins and the top's register groups. Each bank's clock pin is at the middle of
+its port edge, so the pins of the upper and lower bank of a column face each
+other across the spine. The top tree balances its sinks against the bank's
+insertion delay, which it takes from the bank's timing views.
+
+An ungated tree to eight banks would leave little of the idle power target,
+and a gate near the top's root would add insertion delay that every bank
+budget must carry. The gates are therefore inside the bank, where their delay
+is part of the bank's own insertion and the same in all eight places. A small
+free-running branch clocks ``bank_port`` and the wake logic. One root clock gate
+feeds the rest of the bank, and the fill capture register has its own gate.
+Synthesis infers finer gates for register groups with enables. The top gates
+its queues, FIFOs, hash stages and fill register in the same way.
+
+=========================  ===================================================================
+Gate                       Enable
+=========================  ===================================================================
+bank root                  registered busy state, a request or fill just captured, the
+                           registered reset, ``cfg_clear``
+fill capture               ``fill_valid``, the registered reset
+every other gate           its own enable, the registered reset
+=========================  ===================================================================
+
+The registered reset and ``cfg_clear`` are in the enables because a synchronous
+reset or clear reaches a flop only on a clock edge. Without them an idle bank
+would keep random walk state and valid bits after power-up, and INVALIDATE_ALL
+would not reach a sleeping bank. The enable of every gate must be 1 in every
+cycle in which a flop behind it would change, and the testbench catches a gate
+that closes too early. Every gate's test enable is ``scan_en``.
+
+The bank's insertion delay is planned at 200 ps or less at SS. Port budgets at
+both levels count from the mean clock arrival at that level's registers, so
+insertion that every register shares takes nothing from them. The port
+registers must therefore sit within 30 ps of that mean.
+
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. The west end and the east end each
+register it straight from the pin, and the four handshake outputs
+(``lk_req_ready``, ``lk_rsp_valid``, ``m_axi_arvalid``, ``m_axi_rready``) have
+their next state ANDed with the pin, so they are low from the first edge that
+samples ``rst_n`` low. A reset pipeline carries the reset on to each bank. Every
+register that faces the spine, in the top and in the bank, takes the reset at
+the same edge, so no credit, response or read request passes between a level
+in reset and one out of it.
+
+Reset clears every control register: the configuration registers go to their
+reset values, every valid bit is cleared, every walk, waiter, queue and FIFO is
+emptied, the credit counters return to 8 request credits, 8 response credits
+and 2 read credits per bank, and the output registers go to 0. Data registers
+behind a valid flag and the SRAM contents are not reset. The ports in reset,
+the packet dropped at the reset edge and the first packet after reset are
+given in the interface document.
+
+The minimum reset length is 16 cycles. The reset passes the pin register, the
+reset pipeline and the bank's own reset register, at most four edges with a
+spine station. It then opens every clock gate through the registered reset (one
+edge) and reaches every flop behind a gate (one more edge). That is at most 6
+edges, and 16 cycles leaves more than twice that as margin for stations that
+the layout may add. The pipelines need no extra time, because their valid
+flags are reset directly rather than drained. Every register on the credit
+loops takes the reset at the same edge, so no credit is in flight when reset
+ends, whatever the loop's length. Host reads are the one loop that reset cannot
+clear from inside, so the AXI target is reset with the block. Otherwise a beat
+of a read issued before the reset would reach a walk entry that has since been
+reused.
+
+``lk_req_ready`` rises only after the reset has left every bank.
+
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx1_ASAP7_75t_R``). Its QN output inverts, so
+the data inverts at every flop along a chain, and the scan shift simulation
+expects that. Chains hold at most 500 flops. Their number at each level is the
+synthesized flop count divided by 450, rounded up, with ``WALKS`` at its final
+value, which leaves room for the chains to be unequal after stitching by
+location. The first estimate is about 7,000 flops a bank and 7,500 in the top,
+so 16 chains a bank and 17 in the top are planned. If synthesis needs another
+chain, the scan port width changes with it.
+
+The top wires every bank chain to its own top-level ports, so there are 145
+``scan_in`` and 145 ``scan_out`` pins (17 + 8 x 16). The chains of ``u_bank0``
+and ``u_bank4`` go to west pins and those of the other six banks to east pins,
+so no scan wire crosses the spine's busiest cut. The top's own chains take
+pins on the edge nearer their flops. In the RTL each level's ``scan_out`` is
+tied to 0 and ``scan_in`` is unread, because the chains are stitched by the
+layout flow.
+
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank's size comes from its SRAMs and its cells.
+
+=====================================  ============================================
+Item                                   Area
+=====================================  ============================================
+4 x ``fakeram_256x128`` (16.72 x 84)   5,618 um2
+1 x ``fakeram7_256x32`` (8.36 x 42)    351 um2
+7,000 scan flops at 0.36 um2           2,520 um2
+19,000 other cells at about 0.1 um2    1,900 um2
+total                                  10,389 um2
+core at 54% utilization                19,240 um2
+1.5:1 rectangle                        170 x 113 um
+=====================================  ============================================
+
+The cell figures are a first estimate, and the size is derived again from the
+first synthesis.
+
+The port edge is the long north side in the bank's own frame. The four data
+SRAMs stand upright against the south edge, starting from the west side, in
+two pairs whose pin edges face each other. Each pair has a channel of about
+20 um for its two slot comparators. The tag SRAM stands beside the pairs, so
+the SRAM group is about 120 um wide (4 x 16.72 + 2 x 20 + 8.36 plus halos) and
+leaves a column of about 50 x 84 um free at the east side. The port unit and
+the response logic take the band of about 29 um between the SRAMs and the port
+edge. The walker takes the east part of that band and the east column, under
+the fill and read-request pins. The band alone could not hold this logic, as
+it would be about 85% full.
+
+All bank pins are on the port edge: request and response pins in the west
+half, read-request and fill pins in the east half, and ``clk`` in the middle.
+That is about 790 signal pins on 170 um, most of them the 520 fill inputs in
+the east half. The bank routes signals on M1 to M6.
+
+Top
+~~~
+
+The lower row holds ``u_bank0`` to ``u_bank3`` at R0, west to east, with port
+edges north. The upper row holds ``u_bank4`` to ``u_bank7`` mirrored (MX), with
+port edges south, so ``u_bank4`` sits above ``u_bank0``. The spine between the
+rows holds the top logic, with ``ctx_front`` and ``ctx_merge`` at the west end
+and ``ctx_axi`` at the east end. Channels between banks are 10 um wide.
+
+Every bank has its own request and response buses from the west end and its
+own read-request bus to the east end. The fill bus and the configuration bus
+run the whole spine. The busiest cut is between the first and second bank
+columns.
+
+=======================================================  =========
+Wires across the cut                                     Count
+=======================================================  =========
+request and response buses of six banks (137 each)       822
+read-request buses of ``u_bank0`` and ``u_bank4`` (49)   98
+fill bus and the two fill valids west of the cut         521
+configuration bus                                        46
+total                                                    1,487
+=======================================================  =========
+
+The spine is sized for about 1,520 wires to leave room for the reset pipeline
+and spare wires. At about 25 usable horizontal tracks per micron of spine
+height, counted over M2, M4 and M6 together, that needs about 61 um, and we
+plan a spine of 65 um, which the first global route confirms or corrects. The
+die is then about 720 x 300 um (4 x 170 + 3 x 10 um wide, 2 x 113 + 65 um
+high, plus the edges).
+
+``lk_*``, ``clk`` and ``rst_n`` are on the west edge at the spine and
+``m_axi_*`` on the east edge at the spine. The scan pins are split between the
+west and east edges as given under Scan. The top routes signals on M1 to M7,
+and M7 crosses the banks.
+
+
+Power grid
+----------
+
+M8 and M9 carry power. In the bank, the standard cells sit on M1 and M2 rails,
+M5 straps also tap the SRAMs' M4 supply stripes, and M6 straps are the bank's
+supply pins. The top has its own grid in the spine, and an M8 and M9 mesh over
+the whole die drops to the bank's M6 pins through via stacks kept clear of the
+M7 signal tracks. The top is fed at modeled bump sites on M9, at a fixed pitch
+for each rail, and never over all its straps at once, which would hide the
+drop.
+
+Static drop is shared out between the levels because their drops add. The
+bank is allowed 1.0% and the top 2.0%, which together make the 3% per rail of
+the specification. The SRAM power used for the drop is 4 mW per 256x128 and
+1.5 mW per 256x32, or 17.5 mW a bank. These are estimates, because the kit's
+SRAM models carry no power data, and every drop figure that rests on them is
+an estimate too.
+
+
+Budgets
+-------
+
+One constraint set serves all eight bank instances. We budget the bank's ports,
+close the bank, revise the budget once from the worst flat slack of each port
+over the eight placements, and close again, with no per-instance variant.
+
+======================  ===========================================  ================================
+Budget                  First value                                  How it is held
+======================  ===========================================  ================================
+bank input ports        600 ps outside the bank, 370 ps inside       bank SDC, revised once
+bank output ports       600 ps outside the bank, 370 ps inside       bank SDC, revised once
+top ``lk_*`` ports      400 ps in and out                            locked limits
+top ``m_axi_*`` ports   550 ps in and out                            locked limits
+uncertainty             30 ps setup, 8 ps hold, both modes           locked limits
+derate                  5% on cells and nets, 10% on the             sign-off
+                        typical-only SRAM views
+bank insertion delay    200 ps at SS                                 bank clock tree
+port register skew      within 30 ps of the mean arrival             both clock trees
+cells                   26,000 a bank, 16,000 at the top             first synthesis, then ``WALKS``
+IR drop                 1.0% bank, 2.0% top                          locked limits, summed by a script
+SLVT                    at most 25% of cells at each level           own script
+idle power              at most 15% of full-load standard-cell       own script on the workload's
+                        power                                        idle and busy windows
+scan chains             at most 500 flops                            own script
+======================  ===========================================  ================================
+
+The inside figure of a bank port is what remains of the 1,000 ps cycle after
+the outside budget and 30 ps of uncertainty. The fill bus and the lookup buses
+reach the banks at very different distances along the spine, up to about
+600 um, and mirroring changes them again, so the revision takes the worst
+instance of each port.
+
+
+Walks per bank
+--------------
+
+``WALKS`` moves the bank's size more than anything else. It is 16 as planned,
+and 8 to 24 are accepted. It is set once the first synthesis has counted the
+cells. The walk number field of the read ID has 5 bits, so 32 would fit.
+
+=========================  ========  ========  ========
+Figure                     8         16        24
+=========================  ========  ========  ========
+misses per round trip      64        128       192
+walk flops (estimate)      2,400     4,800     7,200
+bank flops (estimate)      4,600     7,000     9,400
+scan chains a bank         11        16        21
+=========================  ========  ========  ========
+
+An entry of about 300 flops gives the estimates below. The goal for misses
+per round trip scales with ``WALKS``, so it is met or missed at any accepted
+value, while the bank's area and its scan chains follow the flop count. The
+scan ports of both levels are sized for 16 chains a bank.
