@@ -1,0 +1,186 @@
+Thermal-CTX design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets, and reported only
+faults that they could show with a failing case. A second review of the fixed
+plan added six cases on the miss and invalidation protocol (S1 to S6).
+
+Every fix below is in the Thermal-CTX specification and the Thermal-CTX
+interface document. The covering tests and runs are planned and none has been
+run yet, so the last column names what will show each finding, not a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by (planned, not yet run)
+   * - R1
+     - ``lk_req_ready`` had to depend on the bank of the packet at the port,
+       which is known only after two hash stages. Deciding it from the key
+       leaves 170 ps for the hash, and a registered check lets three packets
+       in flight overfill a bank queue that already holds 3 of 4.
+     - serious
+     - ``lk_req_ready`` is a register. The steering stage holds while its
+       bank queue is full, the stages behind it stall, and one skid entry
+       takes the packet in flight. The head-of-line stall is stated in the
+       interface.
+     - ``+test=backpressure``
+   * - R2
+     - With a full walker stopping the bank, a queue model gave 0.88 lookups
+       per cycle at 25% misses and 108 to 112 misses per round trip, against
+       128.
+     - serious
+     - A miss queue of 8 per bank holds misses that can neither join nor
+       start a walk, so hits keep flowing.
+     - ``+test=workload`` figures ``lookups_per_cycle`` and
+       ``misses_per_rtt``
+   * - R3
+     - A response FIFO of 4 was shallower than its credit loop of 5 or 6
+       cycles, so a single hot key ran at 0.8 or 0.67 lookups per cycle.
+     - serious
+     - The response FIFOs and the bank's request FIFO are 8 deep.
+     - ``+test=workload``, single-key stream
+   * - R4
+     - Two buckets of one set fill a cycle apart, and the second install
+       overwrites the first before its waiters replay. They miss, start new
+       walks, and a stream of misses to that set can starve one of them
+       without bound.
+     - serious
+     - The walk's own key is answered from the fill beat. A set has at most
+       one installing walk, which holds the set until its other-key waiters
+       have replayed.
+     - ``+test=merge``, ``model/bank_pipeline.m``
+   * - R5
+     - A synchronous reset or valid clear reaches a gated flop only on a
+       clock edge, and the bank's root gate enable is itself reset to 0. An
+       idle bank therefore keeps random walk state and valid bits at
+       power-up, and INVALIDATE_ALL does not reach a sleeping bank.
+     - serious
+     - Every gate's enable includes the registered reset, and the bank's
+       root gate also includes ``cfg_clear``.
+     - ``+test=invalidate`` (INVALIDATE_ALL to idle banks), four-state
+       reset simulation
+   * - R6
+     - Bucket b links to A, which holds K. While a walk reads A, the host
+       relinks b to a copy A2, sends INVALIDATE_KEY(K) and frees A on DONE.
+       The walk discards its fill, reads A again and answers the freed frame
+       about 750 cycles after DONE.
+     - serious
+     - A marked walk restarts at its primary bucket with its link count
+       cleared.
+     - ``+test=invalidate``, ``model/bank_messages.m``
+   * - R7
+     - With the SRAMs along the whole south edge, the band up to the port
+       edge was about 3,800 um2 after halos for about 3,400 um2 of logic (85
+       to 91% full), while a column of about 40 x 84 um stayed empty.
+     - serious
+     - The SRAM group sits against the west part of the south edge, and the
+       walker takes the east column and the east part of the band, under
+       the fill and read-request pins.
+     - first bank placement density map, floorplan check in CI
+   * - M1
+     - Two lookups of a key in an overflow bucket, one cycle apart, opened
+       two walks that read the same overflow address.
+     - moderate
+     - A miss whose cached bucket has a valid link joins a walk of the same
+       key and primary bucket.
+     - ``+test=merge`` (one read per chain bucket)
+   * - M2
+     - A new flow at 25% of traffic put 32 waiters on one walk in about 130
+       cycles, and the bank and then the port stopped for about 250 cycles.
+     - moderate
+     - Waiters of the walk's own key are kept as tags (4 per walk) beside 2
+       keyed waiters, and further misses wait in the miss queue. The stall
+       that remains when both are full is stated in the interface.
+     - ``+test=merge`` (new hot flow, stall reported)
+   * - M3
+     - With reset acting two edges after ``rst_n``, ``lk_req_ready`` and
+       ``m_axi_arvalid`` stayed high for up to three cycles with ``rst_n``
+       low, so handshakes could complete in reset.
+     - moderate
+     - Each end registers ``rst_n`` straight from the pin and drives the four
+       handshake outputs low from the next edge. Spine-facing registers at
+       both levels take reset at the same edge.
+     - ``+test=reset``
+   * - M4
+     - The spine's busiest cut, between the first and second bank columns,
+       carries about 1,520 wires rather than 1,350, so the planned spine was
+       too narrow.
+     - moderate
+     - The spine is sized from that cut at about 65 um, and the scan chains
+       of ``u_bank0`` and ``u_bank4`` go to west pins so that they do not
+       cross it.
+     - first top global route
+   * - M5
+     - Twelve chains a bank exceed 500 flops within the accepted range of
+       ``WALKS``, reaching about 673 flops a chain at 24 walks.
+     - moderate
+     - The chain count is the synthesized flop count over 450, rounded up,
+       with 16 a bank planned.
+     - scan chain check in CI
+   * - X1
+     - The top's registers, balanced to the banks' at about 400 ps of
+       insertion, were said to launch AXI outputs too late for the 550 ps
+       output budget.
+     - not a fault
+     - Port budgets count from the mean clock arrival at each level's
+       registers, so insertion shared by every register takes nothing from
+       them. The specification now requires port registers within 30 ps of
+       that mean.
+     - clock and port-budget items of the top's sign-off run
+   * - S1
+     - A walk has found a HIT but holds it because its response path is
+       full. The host changes the entry and sends INVALIDATE_KEY, and nothing
+       kept the stored HIT from leaving after the DONE, while a lookup sent
+       after the DONE could also be answered from it.
+     - serious
+     - INVALIDATE_KEY also discards a finished walk's stored outcome and
+       restarts the walk, so no later lookup is answered from the old
+       outcome.
+     - ``+test=invalidate``, ``model/bank_messages.m``
+   * - S2
+     - Keys A, B and C fall in three buckets of one set. B and C wait on A's
+       walk, B replays, misses and waits again because the set is still held
+       for C, and so on without end. With all walks held and the miss queue
+       full, the bank deadlocks.
+     - serious
+     - Keyed waiters join only a walk of their own bucket, and a miss on a
+       set held by another bucket starts a non-installing walk. The models
+       put three keys in one set.
+     - ``+test=merge``, both models
+   * - S3
+     - An empty slot whose key field is 0 cannot be told from an entry for
+       key 0, so a lookup of key 0 can hit a slot that the host never filled.
+     - serious
+     - Each slot has a valid bit (bit 0 of the reserved field), and both the
+       lookup and the fill-path comparators require it.
+     - ``+test=chains``
+   * - S4
+     - A miss waiting in the miss queue after its cached bucket showed a
+       valid link keeps that link across an INVALIDATE_KEY, and later reads a
+       bucket that the host may have freed.
+     - serious
+     - The miss queue holds no link or address, and a queued miss replays
+       from the primary lookup.
+     - ``+test=invalidate``, ``model/bank_messages.m``
+   * - S5
+     - A read error on one bucket was reported as BUS_ERROR to lookups of
+       other buckets that were waiting on the same walk.
+     - moderate
+     - BUS_ERROR goes only to lookups of the walk's own key. Keyed waiters
+       replay as fresh lookups.
+     - ``+test=errors``
+   * - S6
+     - A walk restarted by INVALIDATE_KEY after releasing its set installs
+       its primary beat over a bucket that another walk has just installed
+       and whose waiters have not yet replayed.
+     - serious
+     - A restarted walk installs its primary beat only if it still holds
+       the set.
+     - ``+test=invalidate``, ``model/bank_messages.m``
