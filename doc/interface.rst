@@ -72,10 +72,10 @@ same cycle. The block looks at ``lk_req_op``, ``lk_req_key`` and
 that has not been taken. One packet can be taken in every cycle.
 
 Response channel. Once ``lk_rsp_valid`` is 1, it stays 1 and the response
-fields stay unchanged until the transfer, except in reset. The host may hold ``lk_rsp_ready``
-low for any time. The block then stops taking packets after a while (see Flow
-control), so the host must never wait for ``lk_req_ready`` before it raises
-``lk_rsp_ready``, to avoid a deadlock.
+fields stay unchanged until the transfer, except in reset. The host may hold
+``lk_rsp_ready`` low for any time. The block then stops taking packets after a
+while (see Flow control), so the host must never wait for ``lk_req_ready``
+before it raises ``lk_rsp_ready``, to avoid a deadlock.
 
 Read address channel. This follows AXI4. Once ``m_axi_arvalid`` is 1, it and
 the address and ID stay unchanged until the transfer, except in reset.
@@ -129,8 +129,8 @@ RRESP     Name             Taken as
 
 The read ID is ``{bank[2:0], walk[4:0]}``, where ``bank`` is the bank that
 issued the read and ``walk`` one of its ``WALKS`` walk entries (16 as
-planned). Walk numbers from ``WALKS`` to 31 are never used. The testbench should treat the ID as an
-opaque value apart from this range.
+planned). Walk numbers from ``WALKS`` to 31 are never used. Apart from this,
+the testbench should treat the ID as an opaque value.
 
 
 Configuration registers
@@ -182,8 +182,8 @@ left by ``n`` bits.
     araddr  = ((base + b) mod 2^42) * 64
 
 ``base`` is the table base as bits 47:6 of an address. ``b`` is the key's
-primary bucket. Bits of ``set`` and ``btag`` at or above ``size`` are 0, so
-with the reset size of 3 every key maps to set 0 of its bank. The map from
+primary bucket. Bits of ``b`` at or above ``size`` are 0, so with the reset
+size of 3 every key maps to set 0 and bucket tag 0 of its bank. The map from
 key to ``h`` is one to one for a fixed seed. The Thermal-CTX specification
 works one key through these steps.
 
