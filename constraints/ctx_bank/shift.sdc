@@ -1,0 +1,14 @@
+# ctx_bank, scan shift mode (times in ps, loads in fF)
+
+source /opt/signoff/sdc.tcl
+
+# shift clock, 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+
+# scan_en is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# The scan ports run straight to the top's own pins, so every port gets the top's
+# 2000 ps shift budget on top of the 600 ps that the functional mode allows for the spine.
+set outside_ps 2600
+source [file join [file dirname [info script]] bank.sdc]
