@@ -1,0 +1,23 @@
+# Libraries, design and constraints, read at the start of every layout stage of the top
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+
+if {[info exists ::env(DEF_IN)]} {
+    read_def $::env(DEF_IN)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design thermal_ctx
+}
+
+# scan_en stays free in the flow, so that shift paths get hold repair too
+set ::flow_scan_free 1
+source flow/common/strict_sdc.tcl
+read_sdc_strict $::env(SDC_FILE)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)

@@ -1,0 +1,92 @@
+# thermal_ctx power grid: spine rails and straps, a die-wide M8 and M9 mesh,
+# and via stacks from M9 down to each bank's M6 supply straps
+
+source flow/thermal_ctx/load.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine cells
+# M1 and M2 rails along the rows, tied by M5 straps that rise to the M8 mesh.
+# The spine has no M6 straps, because its horizontal tracks carry the buses.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 2.16
+
+# die mesh
+# Straps of 1.6 um in pairs every 12.5 um, over banks and spine alike.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.5 -offset 3.0 -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# Cuts above M5 stand 114 nm apart, wide enough for the via spacing rules of
+# V5 to V8, which the default arrays break.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6 M7}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# banks
+# Each M9 strap drops to the bank's M6 straps of its own net through a via
+# stack. The stack is as wide as the strap, so it takes a few M7 tracks and
+# leaves the rest of M7 over the bank free for signals.
+#
+# The M8 straps over a bank run in the gaps between its M6 supply pairs, one
+# gap in three, so that no M8 strap of one net sits over an M6 strap of the
+# other and blocks its via stack. The gaps are read from the bank's abstract,
+# and mirrored banks get the mirrored offset.
+set bank_master [[ord::get_db] findMaster ctx_bank]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set supply_rows {}
+foreach net {VDD VSS} {
+    foreach mpin [[$bank_master findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M6"} continue
+            lappend supply_rows [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+}
+set supply_rows [lsort -real -index 0 $supply_rows]
+if {[llength $supply_rows] < 4} {
+    error "ctx_bank has no M6 supply straps to land on"
+}
+set widest 0.0
+for {set i 1} {$i < [llength $supply_rows]} {incr i} {
+    set gap_bottom [lindex $supply_rows [expr {$i - 1}] 1]
+    set gap_top [lindex $supply_rows $i 0]
+    if {$gap_top - $gap_bottom > $widest + 1e-6} {
+        set widest [expr {$gap_top - $gap_bottom}]
+        set gap_middle [expr {($gap_bottom + $gap_top) / 2}]
+    }
+}
+set pair_pitch [expr {[lindex $supply_rows 2 0] - [lindex $supply_rows 0 0]}]
+set mesh_width 1.6
+set mesh_pitch [expr {3 * $pair_pitch}]
+foreach orientation {R0 MX} {
+    if {$orientation eq "R0"} {
+        set middle $gap_middle
+    } else {
+        set middle [expr {$bank_height - $gap_middle}]
+    }
+    set offset [expr {fmod($middle, $pair_pitch)}]
+    define_pdn_grid -name bank_$orientation -macro -cells ctx_bank -orient $orientation \
+        -voltage_domains CORE -grid_over_boundary
+    add_pdn_stripe -grid bank_$orientation -layer M8 -width $mesh_width \
+        -spacing [expr {$pair_pitch - $mesh_width}] -pitch $mesh_pitch -offset $offset
+    add_pdn_connect -grid bank_$orientation -layers {M6 M9} -cut_pitch 0.114 -max_columns 4 -min_width_layers {M7 M8}
+    add_pdn_connect -grid bank_$orientation -layers {M8 M9} -cut_pitch 0.114
+}
+
+pdngen -failed_via_report $::env(RESULTS_DIR)/pdn_failed_vias.rpt
+
+# The platform leaves M8 and M9 without resistance, and the drop analysis
+# stops on that. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $::env(RESULTS_DIR)/pdn_$net.rpt
+}
+
+write_def $::env(DEF_OUT)
