@@ -558,8 +558,8 @@ chain, the scan port width changes with it.
 The top wires every bank chain to its own top-level ports, so there are 145
 ``scan_in`` and 145 ``scan_out`` pins (17 + 8 x 16). The chains of ``u_bank0``
 and ``u_bank4`` go to west pins and those of the other six banks to east pins,
-so no scan wire crosses the spine's busiest cut. The top's own chains take
-pins on the edge nearer their flops. In the RTL each level's ``scan_out`` is
+so no scan wire crosses the spine's busiest cut. The top's own 17 chains have
+their pins on the west edge, among the lookup port's pins. In the RTL each level's ``scan_out`` is
 tied to 0 and ``scan_in`` is unread, because the chains are stitched by the
 layout flow.
 
