@@ -61,6 +61,15 @@ package ctx_pkg;
   localparam int LINK_VALID_BIT = 448;
   localparam int LINK_ADDR_LSB = 454;
 
+  // bank queues and credits
+  localparam int BANK_REQ_CREDITS = 8;
+  localparam int BANK_RSP_CREDITS = 8;
+  localparam int BANK_AR_CREDITS = 2;
+  localparam int BANK_RSP_QUEUE = 4;
+  localparam int BANK_MISS_QUEUE = 8;
+  localparam int BANK_TAG_WAITERS = 4;
+  localparam int BANK_KEYED_WAITERS = 2;
+
   // second hash stage, a bijection on 28 bits
   function automatic logic [KEY_W-1:0] hash_mix(input logic [KEY_W-1:0] m);
     logic [KEY_W-1:0] rot5;
