@@ -1,9 +1,9 @@
 // Smoke test of the top level's own units, run with the real banks
 module top_smoke_tb;
-  import ctx_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import ctx_pkg::*;
 
   localparam int WATCHDOG_EDGES = 400000;
   localparam int HIT_LATENCY = 9;
@@ -399,14 +399,17 @@ module top_smoke_tb;
   always @(posedge clk) begin
     low_edges <= rst_n ? 0 : low_edges + 1;
     high_edges <= rst_n ? high_edges + 1 : 0;
-    if (low_edges >= 1 && (lk_req_ready || lk_rsp_valid || m_axi_arvalid || m_axi_rready || lk_rsp_tag != '0
-        || lk_rsp_status != '0 || lk_rsp_frame != '0 || lk_rsp_flags != '0 || m_axi_araddr != '0 || m_axi_arid != '0)) begin
+    if (low_edges >= 1 && {lk_req_ready, lk_rsp_valid, m_axi_arvalid, m_axi_rready, lk_rsp_tag, lk_rsp_status,
+                           lk_rsp_frame, lk_rsp_flags, m_axi_araddr, m_axi_arid} !== '0) begin
       fail("output not 0 in reset");
+    end
+    if (rst_n && high_edges >= 1 && $isunknown({lk_req_ready, lk_rsp_valid, m_axi_arvalid, m_axi_rready})) begin
+      fail("handshake output unknown out of reset");
     end
     if (rst_n && high_edges >= 1 && !m_axi_rready) fail("m_axi_rready low out of reset");
     if (rst_n && high_edges >= 1 && lk_req_ready && ready_delay == 0) ready_delay = high_edges;
     if (rst_n && high_edges == 9 && ready_delay == 0) fail("lk_req_ready did not rise within 8 cycles of reset");
-    if (scan_out != '0) fail("scan_out not tied low");
+    if (scan_out !== '0) fail("scan_out not tied low");
   end
 
   task automatic reset_block(input int cycles);
