@@ -644,14 +644,4 @@ module bank_walker
 
   assign busy = (busy_q != '0) | (queue_count_q != '0) | stage_valid_q | read_stage_valid_q;
 
-  // protocol checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert ((key_match & (key_match - 1'b1)) == '0);
-      assert (!fill_pending || fill_here != '0);
-      assert (!(decide_miss && queue_count_q == (QUEUE_PTR_W + 1)'(QUEUE_DEPTH)));
-      assert (held_q <= (QUEUE_PTR_W + 1)'(QUEUE_DEPTH));
-    end
-  end
-
 endmodule

@@ -77,6 +77,23 @@ module bank_smoke_tb;
     .cfg_clear      (cfg_clear)
   );
 
+  // walker invariants, armed once the registered reset has acted
+  int since_reset = 0;
+
+  always @(posedge clk) begin
+    since_reset <= rst_n ? since_reset + 1 : 0;
+    if (rst_n && since_reset > 2) begin
+      if ((dut.u_walker.key_match & (dut.u_walker.key_match - 1'b1)) != '0)
+        fail("two open walks of one key and bucket");
+      if (dut.u_walker.fill_pending && dut.u_walker.fill_here == '0)
+        fail("fill for a walk with no read outstanding");
+      if (dut.u_walker.decide_miss && dut.u_walker.queue_count_q == BANK_MISS_QUEUE)
+        fail("miss with the miss queue full");
+      if (dut.u_walker.held_q > BANK_MISS_QUEUE)
+        fail("more misses held than the miss queue has entries");
+    end
+  end
+
   // bench state
   int     errors = 0;
   logic   clear_request = 1'b0;
@@ -759,6 +776,48 @@ module bank_smoke_tb;
     expect_answer("after clear", tags[1], ST_HIT, frame_of(28'h0000701, 1));
   endtask
 
+  task automatic case_rates();
+    longint start;
+    longint finish;
+    logic [TAG_W-1:0] last;
+    real rate;
+    $display("case: hit and miss rates");
+    // hits of one cached bucket, one lookup a cycle
+    keys = '{28'h0000901, 28'h0000902, 28'h0000903, 28'h0000904};
+    address_a = primary_address(8'h90, 13'h0001);
+    memory[address_a] = bucket(keys, 4'b1111, 1, 1'b0, '0);
+    tags[0] = lookup(28'h0000901, 8'h90, 13'h0001);
+    wait_idle();
+    start = cycle;
+    for (int i = 0; i < 400; i++)
+      last = lookup(keys[i % 4], 8'h90, 13'h0001);
+    wait_idle();
+    finish = answer_cycle[last];
+    rate = 400.0 / real'(finish - start);
+    $display("hit rate %0.3f lookups a cycle", rate);
+    if (finish - start > 400 + 10)
+      fail($sformatf("400 hits took %0d cycles", finish - start));
+
+    // misses of distinct buckets against a 400-cycle round trip
+    latency_min = 400;
+    latency_max = 400;
+    for (int i = 0; i < 192; i++) begin
+      keys = '{28'h0a00000 + 28'(i), 28'h0, 28'h0, 28'h0};
+      memory[primary_address(8'(i), 13'h0100)] = bucket(keys, 4'b0001, 1, 1'b0, '0);
+    end
+    start = cycle;
+    for (int i = 0; i < 192; i++)
+      last = lookup(28'h0a00000 + 28'(i), 8'(i), 13'h0100);
+    wait_idle();
+    finish = answer_cycle[last];
+    rate = 192.0 * 400.0 / real'(finish - start);
+    $display("miss rate %0.1f misses per round trip with 16 walks", rate);
+    if (rate < 14.4)
+      fail($sformatf("miss rate %0.1f per round trip", rate));
+    latency_min = 20;
+    latency_max = 60;
+  endtask
+
   // random traffic over few sets, with overflow chains and invalidations
   logic [KEY_W-1:0]  random_key [64];
   logic [SET_W-1:0]  random_set [64];
@@ -878,6 +937,7 @@ module bank_smoke_tb;
     case_read_errors();
     case_invalidations();
     case_clear();
+    case_rates();
     case_random(3000, 0);
     case_random(3000, 1);
     case_reset_in_traffic();
