@@ -33,8 +33,8 @@ module ctx_merge
   output logic                               rsp_sent
 );
 
-  localparam int FIFO_DEPTH = 8;
-  localparam int FIFO_PTR_W = $clog2(FIFO_DEPTH);
+  localparam int FIFO_PTR_W = 3;
+  localparam int FIFO_DEPTH = 2 ** FIFO_PTR_W;
   localparam int OWN_DEPTH = 2;
   localparam int SOURCES = NUM_BANKS + 1;
 
