@@ -41,7 +41,6 @@ module ctx_front
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int REQ_CREDITS = 8;
   localparam int OUTSTANDING_W = 12;
   localparam int BUCKET_W = SET_W + BTAG_W + BANK_W;
 
@@ -300,7 +299,7 @@ module ctx_front
     always_ff @(posedge clk) begin
       if (!spine_rst_n) begin
         count <= '0;
-        credits <= 4'(REQ_CREDITS);
+        credits <= 4'(BANK_REQ_CREDITS);
         credit_returned <= 1'b0;
         sending <= 1'b0;
       end else begin

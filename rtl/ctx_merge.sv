@@ -33,8 +33,8 @@ module ctx_merge
   output logic                               rsp_sent
 );
 
+  localparam int FIFO_DEPTH = BANK_RSP_CREDITS;
   localparam int FIFO_PTR_W = 3;
-  localparam int FIFO_DEPTH = 2 ** FIFO_PTR_W;
   localparam int OWN_DEPTH = 2;
   localparam int SOURCES = NUM_BANKS + 1;
 
@@ -81,8 +81,12 @@ module ctx_merge
         filled <= 1'b0;
         credit <= 1'b0;
       end else begin
-        write_ptr <= write_ptr + FIFO_PTR_W'(rsp_valid[k]);
-        read_ptr <= read_ptr + FIFO_PTR_W'(pop);
+        if (rsp_valid[k]) begin
+          write_ptr <= write_ptr == FIFO_PTR_W'(FIFO_DEPTH - 1) ? '0 : write_ptr + 1'b1;
+        end
+        if (pop) begin
+          read_ptr <= read_ptr == FIFO_PTR_W'(FIFO_DEPTH - 1) ? '0 : read_ptr + 1'b1;
+        end
         count <= count_next;
         filled <= count_next != '0;
         credit <= pop;
