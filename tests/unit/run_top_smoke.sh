@@ -21,30 +21,21 @@ done
 # RTL in the order of the design description
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
 
-# Two builds: one from a zero start with assertions, and one from random
-# starts without them, because assertions inside the banks are only guarded by
-# a reset that is itself still random in the first cycles.
-build_bench() {
-  local dir=$1
-  shift
-  verilator --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique \
-    -Wno-fatal -Wno-lint -Wno-style --top-module top_smoke_tb -Mdir "$dir" "$@" \
-    "$root/tests/models/ICGx1_ASAP7_75t_R.v" "$build/ram/fakeram_256x128.v" "$build/ram/fakeram7_256x32.v" \
-    "${rtl[@]/#/$root/}" "$root/tests/unit/top_smoke_tb.sv" > "$dir.log" 2>&1 || {
-    tail -20 "$dir.log" >&2
-    exit 1
-  }
+verilator --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style --top-module top_smoke_tb -Mdir "$build/obj" \
+  "$root/tests/models/ICGx1_ASAP7_75t_R.v" "$build/ram/fakeram_256x128.v" "$build/ram/fakeram7_256x32.v" \
+  "${rtl[@]/#/$root/}" "$root/tests/unit/top_smoke_tb.sv" > "$build/build.log" 2>&1 || {
+  tail -20 "$build/build.log" >&2
+  exit 1
 }
 
-build_bench "$build/zero"
-build_bench "$build/random" --no-assert
-
+# each seed from a zero start and from a random one
 status=0
 run_seed() {
   local name=$1
   shift
   local log=$build/$name.log
-  "$@" > "$log" 2>&1 || true
+  "$build/obj/Vtop_smoke_tb" "$@" > "$log" 2>&1 || true
   grep -E 'FAIL|Error|latency|stalled|answers' "$log" | head -20 || true
   if grep -q '^TOP SMOKE PASS' "$log"; then
     echo "$name passed"
@@ -55,7 +46,7 @@ run_seed() {
 }
 
 for seed in $seeds; do
-  run_seed "zero$seed" "$build/zero/Vtop_smoke_tb" +seed=$seed
-  run_seed "random$seed" "$build/random/Vtop_smoke_tb" +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed
+  run_seed "zero$seed" +seed=$seed
+  run_seed "random$seed" +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed
 done
 exit $status
