@@ -57,7 +57,7 @@ module bank_port
   // captured fill beat
   output logic                 fill_pending,
   output logic [WALK_ID_W-1:0] fill_walk_q,
-  output logic [1:0]           fill_resp_q,
+  output logic                 fill_error_q,
   output logic [BEAT_W-1:0]    fill_data_q,
 
   // response path
@@ -194,7 +194,7 @@ module bank_port
 
   always_ff @(posedge fill_clk) begin
     fill_walk_q <= fill_walk;
-    fill_resp_q <= fill_resp;
+    fill_error_q <= fill_resp[1];
     fill_data_q <= fill_data;
   end
 

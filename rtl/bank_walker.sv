@@ -33,7 +33,7 @@ module bank_walker
   // fills
   input  logic                 fill_pending,
   input  logic [WALK_ID_W-1:0] fill_walk,
-  input  logic [1:0]           fill_resp,
+  input  logic                 fill_error,
   input  logic [BEAT_W-1:0]    fill_data,
   output logic                 install,
   output logic [SET_W-1:0]     install_set,
@@ -131,7 +131,7 @@ module bank_walker
   logic [2:0]             count_q       [WALKS];
   logic [FRAME_W-1:0]     data_q        [WALKS];
   logic [FLAGS_W-1:0]     flags_q       [WALKS];
-  logic [STATUS_W-1:0]    status_q      [WALKS];
+  logic [1:0]             status_q      [WALKS];
   logic [WALKS-1:0]       holds_q;
   logic [WALKS-1:0]       marked_q;
   logic [WALKS-1:0]       ready_q;
@@ -236,9 +236,8 @@ module bank_walker
   logic [FRAME_W-1:0]  fill_frame;
   logic [FLAGS_W-1:0]  fill_flags;
   logic                fill_link_valid;
-  logic                fill_error;
   logic                fill_follow;
-  logic [STATUS_W-1:0] fill_status;
+  logic [1:0]          fill_status;
 
   always_comb begin
     fill_key = '0;
@@ -278,18 +277,17 @@ module bank_walker
 
   assign fill_hit = (fill_slot_hit != '0);
   assign fill_link_valid = fill_data[LINK_VALID_BIT];
-  assign fill_error = fill_resp[1];
   assign fill_follow = ~fill_error & ~fill_hit & fill_link_valid & (fill_count < chain_limit);
 
   always_comb begin
     if (fill_error)
-      fill_status = ST_BUS_ERROR;
+      fill_status = ST_BUS_ERROR[1:0];
     else if (fill_hit)
-      fill_status = ST_HIT;
+      fill_status = ST_HIT[1:0];
     else if (!fill_link_valid)
-      fill_status = ST_NOT_FOUND;
+      fill_status = ST_NOT_FOUND[1:0];
     else
-      fill_status = ST_CHAIN_LIMIT;
+      fill_status = ST_CHAIN_LIMIT[1:0];
   end
 
   // the primary beat of a walk that holds its set goes into the SRAMs
@@ -322,7 +320,7 @@ module bank_walker
         for (int s = 0; s < TAG_SLOTS; s++)
           if (send_slot[w][s])
             walk_tag = walk_tag | tag_q[w][s];
-        walk_status = walk_status | status_q[w];
+        walk_status = walk_status | STATUS_W'(status_q[w]);
         walk_frame = walk_frame | data_q[w];
         walk_flags = walk_flags | flags_q[w];
       end

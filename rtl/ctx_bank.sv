@@ -68,7 +68,7 @@ module ctx_bank
   // fill
   logic                 fill_pending;
   logic [WALK_ID_W-1:0] fill_walk_q;
-  logic [1:0]           fill_resp_q;
+  logic                 fill_error_q;
   logic [BEAT_W-1:0]    fill_data_q;
   logic                 install;
   logic [SET_W-1:0]     install_set;
@@ -167,7 +167,7 @@ module ctx_bank
     .head_take      (head_take),
     .fill_pending   (fill_pending),
     .fill_walk_q    (fill_walk_q),
-    .fill_resp_q    (fill_resp_q),
+    .fill_error_q   (fill_error_q),
     .fill_data_q    (fill_data_q),
     .pipe_inflight  (inflight),
     .rsp_admit_ok   (rsp_admit_ok),
@@ -272,7 +272,7 @@ module ctx_bank
     .decide_link   (decide_link),
     .fill_pending  (fill_pending),
     .fill_walk     (fill_walk_q),
-    .fill_resp     (fill_resp_q),
+    .fill_error    (fill_error_q),
     .fill_data     (fill_data_q),
     .install       (install),
     .install_set   (install_set),
