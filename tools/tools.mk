@@ -1,0 +1,17 @@
+# Tool commands of the flow, one variable for each step
+
+# synthesis: a Tcl script driven by the SYNTH_* variables of the caller
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout stages, each an OpenROAD Tcl script, at a fixed thread count
+LAYOUT_THREADS ?= 8
+LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_init -exit
+
+# layout pictures (the layout tool draws none)
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# equivalence of a layout netlist with the RTL
+EQUIVALENCE = tools/equiv.sh
+
+# four-state simulation
+SIMULATE = poppy sim
