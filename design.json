@@ -8,6 +8,7 @@
     "rtl/bank_valid.sv",
     "rtl/bank_port.sv",
     "rtl/bank_lookup.sv",
+    "rtl/bank_arbiter.sv",
     "rtl/bank_walker.sv",
     "rtl/ctx_bank.sv",
     "rtl/ctx_reset_pipe.sv",
@@ -17,21 +18,53 @@
     "rtl/thermal_ctx.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "thermal_ctx_tb",
-    "files": ["model/ctx_ref_pkg.sv", "tb/thermal_ctx_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/ctx_ref_pkg.sv",
+      "tb/thermal_ctx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ctx_ref_pkg.sv",
-  "macros": ["ctx_bank", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "ctx_bank",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["constraints/thermal_ctx/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/thermal_ctx/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
