@@ -1,0 +1,42 @@
+{
+  "top": "ctx_bank",
+  "files": [
+    "rtl/ctx_pkg.sv",
+    "rtl/ctx_clock_gate.sv",
+    "rtl/ctx_sram_256x128.sv",
+    "rtl/ctx_sram_256x32.sv",
+    "rtl/bank_valid.sv",
+    "rtl/bank_port.sv",
+    "rtl/bank_lookup.sv",
+    "rtl/bank_arbiter.sv",
+    "rtl/bank_walker.sv",
+    "rtl/ctx_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "thermal_ctx_tb",
+    "files": [
+      "rtl/ctx_reset_pipe.sv",
+      "rtl/ctx_front.sv",
+      "rtl/ctx_merge.sv",
+      "rtl/ctx_axi.sv",
+      "rtl/thermal_ctx.sv",
+      "model/ctx_ref_pkg.sv",
+      "tb/thermal_ctx_tb.sv"
+    ],
+    "inc": ["tb"],
+    "instance": "dut.u_bank0",
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ctx_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/bank.mk", "sdc": ["constraints/ctx_bank/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,30 @@
+# Libraries, design and constraints, read at the start of every layout stage
+
+source flow/ctx_bank/settings.tcl
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+
+if {$::env(DEF_IN) ne ""} {
+    read_def $::env(DEF_IN)
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+} else {
+    read_verilog $::env(NETLIST)
+    link_design ctx_bank
+}
+
+# scan_en stays free in the flow, so that shift paths get hold repair too
+set ::flow_scan_free 1
+source flow/common/strict_sdc.tcl
+read_sdc_strict $::env(SDC_FILE)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Supply pins are joined again before each stage writes, since the stages add cells.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
