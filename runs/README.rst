@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something has a record beside this file. Times are at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup
+uncertainty. Until the clock tree is built, hold is read against ideal clocks.
+Figures that rest on the SRAMs' typical-only views are estimates.
+
+=======================  =========  ===========  ========  ========  ========  =========  =====  ============
+Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      Overflow   DRC    Area (um2)
+=======================  =========  ===========  ========  ========  ========  =========  =====  ============
+``ctx_bank_synth_1``     22648ee    synthesis    --        --        --        --         --     9,927
+``ctx_bank_place_1``     22648ee    placement    +57.9     0         +18.9     0          --     10,960
+``ctx_bank_place_2``     b1ea6a3    placement    +22.5     0         +16.1     0          --     11,013
+=======================  =========  ===========  ========  ========  ========  =========  =====  ============
+
+Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
+placement. No run has reached detailed routing, so no DRC count is given.
+
+Records: ``ctx_bank_synth_1.rst`` (first synthesis and the bank's size) and
+``ctx_bank_place.rst`` (both placements).
