@@ -76,6 +76,7 @@ $(BANK_OUT)/7_repair_timing.def: $(BANK_OUT)/6_detail_place.def flow/ctx_bank/re
 
 $(BANK_OUT)/ctx_bank.png: $(BANK_OUT)/7_repair_timing.def flow/common/picture.tcl
 	DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 $(PICTURE) flow/common/picture.tcl
+	convert $@ -colors 8 -strip $(@:.png=_small.png)
 
 # floorplan and scan check
 # It runs on the floorplan with the scan flops in, for the starting use, and on

@@ -54,8 +54,9 @@ set of all 16 walks in ``bank_walker.sv`` lines 171 to 174 (``key_match``,
 is picked in line 218 (``alloc_here``), and lines 578 to 584 clear
 ``ready_d`` of the new walk before line 605 registers it. The compare, the
 rules, the pick and the update all sit in one cycle. Comparing the walks'
-sets one stage earlier, against ``s1_set_q``, would take about a third of the
-path off, since a walk's set changes only when it is allocated.
+sets one stage earlier, against ``s1_set_q``, would take the compare and its
+fanout tree (about 240 ps) off the path, as long as the walk allocated in the
+cycle between is compared as well.
 
 From ports, b1ea6a3 (+46.8 ps). ``scan_en`` reaches the SE pins of all 6,631
 flops through 11 buffers (``u_walker.key_q[15][20]`` is last). The flow times
