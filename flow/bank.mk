@@ -89,6 +89,11 @@ $(BANK_OUT)/check_floorplan.ok: $(BANK_OUT)/3_scan.def $(BANK_OUT)/4_place.def $
 	set -o pipefail; DEF_IN=$(BANK_OUT)/4_place.def CHECK_STAGE=placed $(BANK_CHECK) 2>&1 | tee $(BANK_LOGS)/check_placed.log
 	touch $@
 
+# keep-outs of the legal placement after repair
+$(BANK_OUT)/check_legal.ok: $(BANK_OUT)/7_repair_timing.def $(BANK_CHECK_INPUTS)
+	set -o pipefail; DEF_IN=$< CHECK_STAGE=legal $(BANK_CHECK) 2>&1 | tee $(BANK_LOGS)/check_legal.log
+	touch $@
+
 # The defects of tests/cases/floorplan_defects.tcl must each be reported, and
 # the check must fail.
 bank-check-defects: $(BANK_OUT)/4_place.def $(BANK_CHECK_INPUTS) tests/cases/floorplan_defects.tcl
@@ -112,7 +117,7 @@ bank-early: $(BANK_OUT)/4_place.def
 bank-synth: $(BANK_OUT)/synth/ctx_bank.v
 bank-floorplan: $(BANK_OUT)/2_pdn.def
 bank-place: $(BANK_OUT)/4_place.def $(BANK_OUT)/check_floorplan.ok
-bank-repair: $(BANK_OUT)/7_repair_timing.def $(BANK_OUT)/ctx_bank.png
+bank-repair: $(BANK_OUT)/7_repair_timing.def $(BANK_OUT)/check_legal.ok $(BANK_OUT)/ctx_bank.png
 bank-check: $(BANK_OUT)/check_floorplan.ok
 bank-equiv: $(BANK_OUT)/equiv.ok
 bank-ci: bank-place bank-check-defects bank-equiv bank-early

@@ -294,8 +294,18 @@ verdict supply_pins [expr {[llength $floating] == 0}] \
 
 # scan chains
 # A chain is followed from its scan_in port through SI and QN, and through the
-# buffers and inverters that repair may have put between two flops.
+# buffers and inverters (by Liberty) that repair may have put between two flops.
 if {$stage ne "floorplan"} {
+    proc repeater {master} {
+        global repeaters
+        set name [$master getName]
+        if {![info exists repeaters($name)]} {
+            set cell [lindex [get_lib_cells -quiet */$name] 0]
+            set repeaters($name) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+        }
+        return $repeaters($name)
+    }
+
     proc next_flops {net seen_var} {
         upvar $seen_var seen
         set found {}
@@ -305,7 +315,7 @@ if {$stage ne "floorplan"} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master] && ![info exists seen([$inst getName])]} {
+            } elseif {[repeater [$inst getMaster]] && ![info exists seen([$inst getName])]} {
                 set seen([$inst getName]) 1
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -327,7 +337,7 @@ if {$stage ne "floorplan"} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {[$iterm isOutputSignal] || ![repeater [$inst getMaster]]} continue
             if {[info exists seen([$inst getName])]} continue
             set seen([$inst getName]) 1
             foreach out [$inst getITerms] {
