@@ -91,12 +91,18 @@ Checks
 Check                                      Outcome
 =========================================  ==========================================
 floorplan check, floorplan and placed      every item passed
+floorplan check, legal placement            every item passed (see below)
 floorplan check, five defects              five items failed, as ``make bank-check-defects`` expects
 equivalence, placed netlist                equivalent in 9 s
 equivalence, one AND2 turned into an OR2   not equivalent (exit 1)
 early sign-off (lock, sdc, constrained,    passed (partial verdict)
 exceptions, taps)
 =========================================  ==========================================
+
+The check on the legal placement first reported six chains broken. Repair
+had put clock inverters (``CKINVDCx20``) between some flops, and the chain
+trace knew buffers and inverters only by name. It now asks Liberty, and all
+16 chains trace from ``scan_in`` to ``scan_out`` with 406 to 415 flops.
 
 Not checked
 -----------
