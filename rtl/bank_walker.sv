@@ -165,27 +165,35 @@ module bank_walker
   logic [WALKS-1:0]       sendable;
   logic [WALKS-1:0]       wants_read;
   logic [WALKS-1:0]       keyed_ready;
+  logic [KEYED_SLOTS-1:0] staged        [WALKS];
+  logic [WALKS-1:0]       just_installed;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       open_walk[w] = busy_q[w] & ((state_q[w] != DONE) | (tag_valid_q[w] != '0));
       key_match[w] = open_walk[w] & (key_q[w] == decide_key) & (set_q[w] == decide_set) & (btag_q[w] == decide_btag);
       held[w] = busy_q[w] & holds_q[w] & (set_q[w] == decide_set);
-      joinable[w] = held[w] & (btag_q[w] == decide_btag) & ~ready_q[w];
+      joinable[w] = held[w] & (btag_q[w] == decide_btag) & (~ready_q[w] | just_installed[w]);
       free_tag[w] = lowest_tag(~tag_valid_q[w] & ~TAG_SLOTS'(1));
       tag_room[w] = (free_tag[w] != '0);
       free_keyed[w] = lowest_keyed(~keyed_valid_q[w]);
       keyed_room[w] = (free_keyed[w] != '0);
       send_slot[w] = lowest_tag(tag_valid_q[w]);
-      replay_slot[w] = lowest_keyed(keyed_valid_q[w]);
+      replay_slot[w] = lowest_keyed(keyed_valid_q[w] & ~staged[w]);
       mark_now[w] = inv_valid & busy_q[w] & (set_q[w] == inv_set) & (btag_q[w] == inv_btag);
       sendable[w] = busy_q[w] & (state_q[w] == DONE) & (tag_valid_q[w] != '0);
       wants_read[w] = busy_q[w] & (state_q[w] == NEED);
-      keyed_ready[w] = ready_q[w] & (keyed_valid_q[w] != '0);
+      keyed_ready[w] = ready_q[w] & ((keyed_valid_q[w] & ~staged[w]) != '0);
     end
   end
 
   // miss decision, first rule that applies
+  //
+  // Rule 2 takes a holder until its install, and in the cycle after it for a
+  // miss that compared just before the install. Later misses of the bucket
+  // only follow an invalidation, and joining then would send keyed waiters
+  // back and forth between the replay and the holder, so they start their own
+  // non-installing walk instead.
   logic             any_match;
   logic             any_joinable;
   logic             rule_tag;
@@ -295,6 +303,19 @@ module bank_walker
   assign install_set = fill_set;
   assign install_btag = fill_btag;
 
+  logic                 installed_q;
+  logic [WALK_ID_W-1:0] installed_walk_q;
+
+  always_ff @(posedge clk) begin
+    installed_q <= ~reset & install;
+    if (install)
+      installed_walk_q <= fill_walk;
+  end
+
+  always_comb
+    for (int w = 0; w < WALKS; w++)
+      just_installed[w] = installed_q & (installed_walk_q == WALK_ID_W'(w));
+
   // outcomes, one response per cycle
   logic [WALKS-1:0] send_grant;
   logic [WALKS-1:0] send_here;
@@ -391,6 +412,9 @@ module bank_walker
   logic [TAG_W-1:0]     stage_tag_q;
   logic [SET_W-1:0]     stage_set_q;
   logic [BTAG_W-1:0]    stage_btag_q;
+  logic                 stage_keyed_q;
+  logic [WALK_ID_W-1:0] stage_walk_q;
+  logic [KEYED_SLOTS-1:0] stage_slot_q;
 
   logic [WALKS-1:0]     keyed_grant;
   logic                 load_keyed;
@@ -413,7 +437,13 @@ module bank_walker
 
   assign load_keyed = ~stage_valid_q & (keyed_ready != '0);
   assign load_queue = ~stage_valid_q & (keyed_ready == '0) & (queue_count_q != '0) & armed_q[queue_head_q];
-  assign replay_here = load_keyed ? keyed_grant : '0;
+  // A keyed waiter keeps its slot, and its walk the set, until its replay
+  // takes the SRAM port.
+  always_comb
+    for (int w = 0; w < WALKS; w++) begin
+      staged[w] = (stage_valid_q && stage_keyed_q && stage_walk_q == WALK_ID_W'(w)) ? stage_slot_q : '0;
+      replay_here[w] = replay_take & stage_keyed_q & (stage_walk_q == WALK_ID_W'(w));
+    end
 
   always_comb begin
     keyed_key = '0;
@@ -436,11 +466,17 @@ module bank_walker
 
   always_ff @(posedge clk) begin
     stage_valid_q <= ~reset & ((stage_valid_q & ~replay_take) | load_keyed | load_queue);
+    if (load_keyed || load_queue)
+      stage_keyed_q <= load_keyed;
     if (load_keyed) begin
       stage_key_q <= keyed_key;
       stage_tag_q <= keyed_tag;
       stage_set_q <= keyed_set;
       stage_btag_q <= keyed_btag;
+      stage_walk_q <= walk_index(keyed_grant);
+      for (int w = 0; w < WALKS; w++)
+        if (keyed_grant[w])
+          stage_slot_q <= replay_slot[w];
     end else if (load_queue) begin
       stage_key_q <= queue_key_q[queue_head_q];
       stage_tag_q <= queue_tag_q[queue_head_q];
@@ -458,7 +494,7 @@ module bank_walker
   // The head retries once a walk or a waiter slot has been freed since it was
   // queued or last tried. Freed slots are seen in the cycle they free, so an
   // entry queued in that same cycle is armed at once.
-  assign event_freed = (free_now != '0) | walk_push | load_keyed;
+  assign event_freed = (free_now != '0) | walk_push | (replay_take & stage_keyed_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -529,7 +565,7 @@ module bank_walker
         tag_valid_d[w] = tag_valid_d[w] | free_tag[w];
 
       if (replay_here[w])
-        keyed_valid_d[w] = keyed_valid_d[w] & ~replay_slot[w];
+        keyed_valid_d[w] = keyed_valid_d[w] & ~stage_slot_q;
       if (join_keyed_here[w])
         keyed_valid_d[w] = keyed_valid_d[w] | free_keyed[w];
 
@@ -569,7 +605,8 @@ module bank_walker
           ready_d[w] = 1'b1;
       end
 
-      if (ready_q[w] && keyed_valid_q[w] == '0)
+      // a keyed waiter that joins in this cycle keeps the set held
+      if (ready_q[w] && keyed_valid_q[w] == '0 && !join_keyed_here[w])
         holds_d[w] = 1'b0;
 
       if (free_now[w])

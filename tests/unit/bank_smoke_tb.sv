@@ -760,6 +760,57 @@ module bank_smoke_tb;
     latency_max = 60;
   endtask
 
+  task automatic case_install_window();
+    logic [TAG_W-1:0] done_tag;
+    int reads_before;
+    $display("case: another key of the bucket around the install");
+    address_a = primary_address(8'h64, 13'h0001);
+    keys = '{28'h0000641, 28'h0000642, 28'h0, 28'h0};
+    memory[address_a] = bucket(keys, 4'b0011, 1, 1'b0, '0);
+    latency_min = 30;
+    latency_max = 30;
+    for (int delay = 28; delay <= 44; delay++) begin
+      done_tag = invalidate(8'h64, 13'h0001);
+      wait_idle();
+      reads_before = reads_of(address_a);
+      tags[0] = lookup(28'h0000641, 8'h64, 13'h0001);
+      repeat (delay) @(posedge clk);
+      tags[1] = lookup(28'h0000642, 8'h64, 13'h0001);
+      wait_idle();
+      expect_answer("first key", tags[0], ST_HIT, frame_of(28'h0000641, 1));
+      expect_answer("second key", tags[1], ST_HIT, frame_of(28'h0000642, 1));
+      if (reads_of(address_a) != reads_before + 1)
+        fail($sformatf("second key %0d cycles behind read the bucket again", delay));
+    end
+    latency_min = 20;
+    latency_max = 60;
+  endtask
+
+  task automatic case_install_cleared();
+    logic [TAG_W-1:0] done_tag;
+    $display("case: keyed waiters whose bucket is dropped at its install");
+    address_a = primary_address(8'h65, 13'h0001);
+    keys = '{28'h0000651, 28'h0000652, 28'h0000653, 28'h0};
+    memory[address_a] = bucket(keys, 4'b0111, 1, 1'b0, '0);
+    latency_min = 30;
+    latency_max = 30;
+    for (int delay = 26; delay <= 44; delay++) begin
+      done_tag = invalidate(8'h65, 13'h0001);
+      wait_idle();
+      tags[0] = lookup(28'h0000651, 8'h65, 13'h0001);
+      tags[1] = lookup(28'h0000652, 8'h65, 13'h0001);
+      tags[2] = lookup(28'h0000653, 8'h65, 13'h0001);
+      repeat (delay) @(posedge clk);
+      // another bucket of the set, so the walk itself is not marked
+      done_tag = invalidate(8'h65, 13'h0002);
+      wait_idle(3000);
+      for (int i = 0; i < 3; i++)
+        expect_answer("keyed waiter after a dropped install", tags[i], ST_HIT, frame_of(keys[i], 1));
+    end
+    latency_min = 20;
+    latency_max = 60;
+  endtask
+
   task automatic case_clear();
     $display("case: valid clear to an idle bank");
     address_a = primary_address(8'h70, 13'h0001);
@@ -936,6 +987,8 @@ module bank_smoke_tb;
     case_chains();
     case_read_errors();
     case_invalidations();
+    case_install_window();
+    case_install_cleared();
     case_clear();
     case_rates();
     case_random(3000, 0);
