@@ -39,7 +39,7 @@ place_pin -pin_name clk -layer M6 -location [list 0 $spine_middle] \
 
 # West edge: the scan chains of u_bank0 below, those of u_bank4 above, and the
 # lookup port, reset, scan enable and the top's own chains between them.
-set band 8.0
+set band $west_scan_band
 set_io_pin_constraint -region [edge_region left $spine_y0 [expr {$spine_y0 + $band}]] \
     -pin_names [bank_scan_ports u_bank0]
 set_io_pin_constraint -region [edge_region left [expr {$spine_y1 - $band}] $spine_y1] \
@@ -49,7 +49,7 @@ set_io_pin_constraint -region [edge_region left [expr {$spine_y0 + $band}] [expr
 
 # East edge: the AXI read port in the middle, with the chains of the lower
 # banks below it and those of the upper banks above it.
-set band 12.0
+set band $east_scan_band
 set_io_pin_constraint -region [edge_region right $spine_y0 [expr {$spine_y0 + $band}]] \
     -pin_names $east_lower_scan
 set_io_pin_constraint -region [edge_region right [expr {$spine_y1 - $band}] $spine_y1] \
@@ -57,4 +57,4 @@ set_io_pin_constraint -region [edge_region right [expr {$spine_y1 - $band}] $spi
 set_io_pin_constraint -region [edge_region right [expr {$spine_y0 + $band}] [expr {$spine_y1 - $band}]] \
     -pin_names [port_names m_axi_*]
 
-place_pins -hor_layers {M4 M6} -ver_layers M5
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

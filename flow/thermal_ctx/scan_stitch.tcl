@@ -6,7 +6,6 @@
 # the banks are wired to their own ports in the netlist and are not touched.
 
 set block [ord::get_db_block]
-set max_chain 500
 
 # the top's own chain ports
 # In the netlist these scan inputs are read by nothing and these scan outputs
@@ -91,12 +90,12 @@ foreach inst [$block getInsts] {
 }
 set count [llength $flops]
 set longest [expr {($count + $chains - 1) / $chains}]
-if {$longest > $max_chain} {
-    error "$count flops in $chains chains give $longest a chain, over $max_chain"
+if {$longest > $scan_max_length} {
+    error "$count flops in $chains chains give $longest a chain, over $scan_max_length"
 }
-set planned [expr {($count + 449) / 450}]
+set planned [expr {($count + $scan_planned_length - 1) / $scan_planned_length}]
 if {$planned != $chains} {
-    puts "WARNING: $count flops call for $planned chains of 450, and the top has ports for $chains"
+    puts "WARNING: $count flops call for $planned chains of $scan_planned_length, and the top has ports for $chains"
 }
 set flops [lsort -integer -index 1 $flops]
 

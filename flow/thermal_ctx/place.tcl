@@ -1,0 +1,18 @@
+# thermal_ctx global placement and scan stitch
+
+source flow/thermal_ctx/load.tcl
+
+# The first placement only gives the flops their places for the stitch.
+global_placement -density $place_density
+source flow/thermal_ctx/scan_stitch.tcl
+
+# Every endpoint, the scan ports included, must be constrained from here on.
+if {![check_setup -verbose]} {
+    error "check_setup: the constraints leave paths untimed"
+}
+
+global_placement -density $place_density -timing_driven -routability_driven -incremental
+
+global_connect
+write_def $::env(DEF_OUT)
+write_verilog $::env(NETLIST_OUT)

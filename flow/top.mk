@@ -1,0 +1,124 @@
+# thermal_ctx, the top level, from synthesis of its own logic through placement
+
+TOP_OUT := $(BUILD)/top
+TOP_LOGS := $(TOP_OUT)/logs
+TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_SDC := constraints/thermal_ctx/func.sdc
+TOP_SDC_ALL := $(wildcard constraints/thermal_ctx/*.sdc)
+
+# Every run of the top takes four threads, so that it repeats exactly and
+# leaves the other cores to the bank.
+TOP_THREADS := 4
+$(TOP_OUT)/%: LAYOUT_THREADS := $(TOP_THREADS)
+
+# libraries at the slow corner
+# Synthesis starts from RVT alone and layout may take LVT and SLVT as well.
+TOP_SYNTH_VT ?= RVT
+TOP_LAYOUT_VT ?= RVT LVT SLVT
+top_cell_libs = $(foreach vt,$(1),$(sort $(wildcard $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
+TOP_CELL_LEFS := $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# the bank as a macro
+# The bank's abstract and slow view come from its own flow. Until the bank has
+# written them, the top makes both from the bank's placed database.
+TOP_BANK_VIEWS := $(wildcard $(BANK_OUT)/views/ctx_bank.lef)
+TOP_BANK_LEF ?= $(if $(TOP_BANK_VIEWS),$(BANK_OUT)/views/ctx_bank.lef,$(TOP_OUT)/bank_views/ctx_bank.lef)
+TOP_BANK_LIB ?= $(if $(TOP_BANK_VIEWS),$(BANK_OUT)/views/ctx_bank_slow.lib,$(TOP_OUT)/bank_views/ctx_bank_slow.lib)
+TOP_LEFS := $(TOP_CELL_LEFS) $(TOP_BANK_LEF)
+
+# cells barred from use, as in the bank
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
+	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
+
+# One session for each corner, so that no view takes another corner's delays.
+top_corner_SS = slow
+top_corner_TT = typical
+top_corner_FF = fast
+$(TOP_OUT)/bank_views/ctx_bank_%.lib: $(BANK_OUT)/7_repair_timing.def flow/thermal_ctx/bank_views.tcl $(BANK_SDC_ALL)
+	@mkdir -p $(@D) $(TOP_LOGS)
+	set -o pipefail; corner=$(firstword $(foreach c,SS TT FF,$(if $(filter $*,$(top_corner_$(c))),$(c)))); \
+	PLATFORM_DIR=$(BANK_ASAP7) LEF_FILES="$(BANK_LEFS)" SDC_FILE=$(BANK_SDC) \
+	LIB_FILES="$$(echo $(call bank_cell_libs,$(BANK_LAYOUT_VT)) | sed "s/_SS_/_$${corner}_/g") $(BANK_SRAM_LIBS)" \
+	DEF_IN=$< LIB_OUT=$@ LIB_NAME=ctx_bank_$* \
+	$(LAYOUT) flow/thermal_ctx/bank_views.tcl 2>&1 | tee $(TOP_LOGS)/bank_views_$*.log
+
+$(TOP_OUT)/bank_views/ctx_bank.lef: $(BANK_OUT)/7_repair_timing.def flow/thermal_ctx/bank_views.tcl
+	@mkdir -p $(@D) $(TOP_LOGS)
+	set -o pipefail; LEF_FILES="$(BANK_LEFS)" DEF_IN=$< LEF_OUT=$@ \
+	$(LAYOUT) flow/thermal_ctx/bank_views.tcl 2>&1 | tee $(TOP_LOGS)/bank_views_lef.log
+
+TOP_BANK_VIEW_FILES := $(if $(TOP_BANK_VIEWS),,$(foreach view,ctx_bank.lef ctx_bank_slow.lib ctx_bank_typical.lib ctx_bank_fast.lib,$(TOP_OUT)/bank_views/$(view)))
+
+# synthesis of the top's own logic, with the bank as a black box
+$(TOP_OUT)/synth/thermal_ctx.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl
+	@mkdir -p $(TOP_OUT)/synth $(TOP_LOGS)
+	set -o pipefail; SYNTH_THREADS=$(TOP_THREADS) SYNTH_TOP=thermal_ctx SYNTH_OUT=$(TOP_OUT)/synth \
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=ctx_bank SYNTH_SDC=$(TOP_SDC) PLATFORM_DIR=$(TOP_ASAP7) \
+	SYNTH_LIBS="$(call top_cell_libs,$(TOP_SYNTH_VT))" \
+	SYNTH_LEFS="$(TOP_CELL_LEFS)" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
+	$(SYNTHESIS) 2>&1 | tee $(TOP_LOGS)/synth.log
+
+# layout stages
+# Each stage reads the DEF of the one before and writes its own, so make starts
+# again from the first stage whose script or input changed.
+TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_ASAP7) LEF_FILES="$(TOP_LEFS)" \
+	LIB_FILES="$(call top_cell_libs,$(TOP_LAYOUT_VT)) $(TOP_BANK_LIB)" \
+	SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_OUT)
+TOP_LAYOUT_COMMON := flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/strict_sdc.tcl \
+	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
+
+# $(call top_stage,SCRIPT,INPUT_DEF,INPUT_NETLIST)
+define top_stage
+	@mkdir -p $(TOP_LOGS)
+	set -o pipefail; $(TOP_LAYOUT_ENV) DEF_IN=$(2) NETLIST=$(3) DEF_OUT=$@ NETLIST_OUT=$(@:.def=.v) \
+	$(LAYOUT) flow/thermal_ctx/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(1).log
+endef
+
+$(TOP_OUT)/1_floorplan.def: $(TOP_OUT)/synth/thermal_ctx.v flow/thermal_ctx/floorplan.tcl \
+		flow/thermal_ctx/banks.tcl flow/thermal_ctx/pins.tcl $(TOP_LAYOUT_COMMON)
+	$(call top_stage,floorplan,,$<)
+
+$(TOP_OUT)/2_pdn.def: $(TOP_OUT)/1_floorplan.def flow/thermal_ctx/pdn.tcl $(TOP_LAYOUT_COMMON)
+	$(call top_stage,pdn,$<)
+
+$(TOP_OUT)/3_scan.def: $(TOP_OUT)/2_pdn.def flow/thermal_ctx/scan.tcl flow/common/scan_swap.tcl $(TOP_LAYOUT_COMMON)
+	$(call top_stage,scan,$<)
+
+$(TOP_OUT)/4_place.def: $(TOP_OUT)/3_scan.def flow/thermal_ctx/place.tcl flow/thermal_ctx/scan_stitch.tcl $(TOP_LAYOUT_COMMON)
+	$(call top_stage,place,$<)
+
+$(TOP_OUT)/5_repair_design.def: $(TOP_OUT)/4_place.def flow/thermal_ctx/repair_design.tcl $(TOP_LAYOUT_COMMON)
+	$(call top_stage,repair_design,$<)
+
+$(TOP_OUT)/6_detail_place.def: $(TOP_OUT)/5_repair_design.def flow/thermal_ctx/detail_place.tcl $(TOP_LAYOUT_COMMON)
+	$(call top_stage,detail_place,$<)
+
+$(TOP_OUT)/7_repair_timing.def: $(TOP_OUT)/6_detail_place.def flow/thermal_ctx/repair_timing.tcl $(TOP_LAYOUT_COMMON)
+	$(call top_stage,repair_timing,$<)
+
+# placed timing, the slack at every bank's ports, and the spine's congestion
+$(TOP_OUT)/reports/bank_ports.rpt: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/report.tcl $(TOP_LAYOUT_COMMON)
+	@mkdir -p $(@D) $(TOP_LOGS)
+	set -o pipefail; $(TOP_LAYOUT_ENV) DEF_IN=$< REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/thermal_ctx/report.tcl 2>&1 | tee $(TOP_LOGS)/report.log
+
+$(TOP_OUT)/thermal_ctx.png: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.5 \
+	$(PICTURE) flow/thermal_ctx/picture.tcl
+
+# constraints and taps of the placed top, by the sign-off command
+top-early: $(TOP_OUT)/4_place.def $(TOP_BANK_VIEW_FILES)
+	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/4_place.def --out $(TOP_OUT)/early \
+	  $(if $(TOP_BANK_VIEWS),,-D bank_views=$(TOP_OUT)/bank_views)
+
+.PHONY: top-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
+top-synth: $(TOP_OUT)/synth/thermal_ctx.v
+top-floorplan: $(TOP_OUT)/2_pdn.def
+top-place: $(TOP_OUT)/4_place.def
+top-repair: $(TOP_OUT)/7_repair_timing.def $(TOP_OUT)/thermal_ctx.png
+top-report: $(TOP_OUT)/reports/bank_ports.rpt
+top-views: $(TOP_BANK_VIEW_FILES)
+top-ci: top-place top-early
