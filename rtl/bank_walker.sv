@@ -8,7 +8,7 @@
 module bank_walker
   import ctx_pkg::*;
 #(
-  parameter int WALKS = 16
+  parameter int WALKS = 14
 ) (
   input  logic                 clk,
   input  logic                 reset,

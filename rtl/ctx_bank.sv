@@ -2,7 +2,7 @@
 module ctx_bank
   import ctx_pkg::*;
 #(
-  parameter int WALKS = 16
+  parameter int WALKS = 14
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -16,8 +16,8 @@ package ctx_pkg;
   localparam int BEAT_W = 512;
   localparam int SLOT_W = 112;
   localparam int NUM_BANKS = 8;
-  localparam int BANK_CHAINS = 16;
-  localparam int TOP_CHAINS = 17;
+  localparam int BANK_CHAINS = 14;
+  localparam int TOP_CHAINS = 19;
   localparam int SCAN_W = TOP_CHAINS + NUM_BANKS * BANK_CHAINS;
 
   // request opcodes
