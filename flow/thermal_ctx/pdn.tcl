@@ -17,7 +17,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 2.16
 
 # die mesh
-# Straps of 1.6 um in pairs every 12.5 um, over banks and spine alike.
+# Straps of 1.6 um in pairs every 12.5 um. The modelled bumps of the sign-off
+# configuration sit on these M9 straps, so their offset and pitch go together.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -offset 3.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.5 -offset 3.0 -extend_to_boundary
 
