@@ -106,8 +106,9 @@ $(TOP_OUT)/reports/bank_ports.rpt: $(TOP_OUT)/7_repair_timing.def flow/thermal_c
 	$(LAYOUT) flow/thermal_ctx/report.tcl 2>&1 | tee $(TOP_LOGS)/report.log
 
 $(TOP_OUT)/thermal_ctx.png: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/picture.tcl
-	LEF_FILES="$(TOP_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.5 \
+	LEF_FILES="$(TOP_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 \
 	$(PICTURE) flow/thermal_ctx/picture.tcl
+	convert $@ -resize 50% -colors 8 -strip $(@:.png=_small.png)
 
 # constraints and taps of the placed top, by the sign-off command
 top-early: $(TOP_OUT)/4_place.def $(TOP_BANK_VIEW_FILES)

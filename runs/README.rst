@@ -12,10 +12,17 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``ctx_bank_synth_1``     22648ee    synthesis    --        --        --        --         --     9,927
 ``ctx_bank_place_1``     22648ee    placement    +57.9     0         +18.9     0          --     10,960
 ``ctx_bank_place_2``     b1ea6a3    placement    +22.5     0         +16.1     0          --     11,013
+``thermal_ctx_place_1``  work tree  placement    -157.5*   -18,197*  +29.7     650,911    --     --
+``thermal_ctx_place_2``  work tree  placement    -338.8*   -44,300*  +34.0     1,232,847  --     --
+``thermal_ctx_place_3``  work tree  placement    -126.4*   -6,210*   +22.5     9          --     --
+``thermal_ctx_place_4``  8ebd9b9    placement    +24.5     0         +28.0     791        --     5,030
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
-placement. No run has reached detailed routing, so no DRC count is given.
+placement, and at the top the area of its own cells without the banks. The
+top's runs 1 to 3 timed the bank by a budget model (marked \*), and their
+overflow comes from global routing, as does that of run 4. No run has reached detailed routing, so no DRC count is given.
 
 Records: ``ctx_bank_synth_1.rst`` (first synthesis and the bank's size) and
-``ctx_bank_place.rst`` (both placements).
+``ctx_bank_place.rst`` (both placements), ``thermal_ctx_place.rst`` (the
+top's unit placement and its first placement with views of the placed bank).
