@@ -20,8 +20,9 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
 placement, and at the top the area of its own cells without the banks. The
-top's runs 1 to 3 timed the bank by a budget model (marked \*), and their
-overflow comes from global routing, as does that of run 4. No run has reached detailed routing, so no DRC count is given.
+top's runs 1 to 3 timed the bank by a budget model (marked \*), and the
+top's overflow is that of global routing. No run has reached detailed
+routing, so no DRC count is given.
 
 Records: ``ctx_bank_synth_1.rst`` (first synthesis and the bank's size) and
 ``ctx_bank_place.rst`` (both placements), ``thermal_ctx_place.rst`` (the

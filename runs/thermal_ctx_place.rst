@@ -90,14 +90,15 @@ Bank ports
 ----------
 
 Each entry is the time that the top's side of the path takes, then the setup
-slack with the bank's placed view, in ps. At an input it is the arrival at the
+slack with the bank's placed view, in ps. The credit columns are the credit
+pins (``req_credit``, ``rsp_credit``, ``ar_credit``). At an input it is the arrival at the
 bank pin, and at an output the rest of the cycle from the pin to the capturing
 register. Both are read against the 600 ps that the bank's constraints leave
 outside the bank. Banks 0 and 4 are nearest the west edge, 3 and 7 nearest the
 east.
 
 ======  =========  =========  =========  =========  =========  =========  =========  =========  =========
-bank      request  req_credit   response  rsp_credit       read  ar_credit       fill     config      reset
+bank      request   req cred   response   rsp cred       read    ar cred       fill     config      reset
 ======  =========  =========  =========  =========  =========  =========  =========  =========  =========
 bank0   517 / 196  365 / 382  563 / 190  340 / 485  512 / 272  545 / 302  683 / 146  538 / 287  179 / 558
 bank1   288 / 411  190 / 568  394 / 349  172 / 664  380 / 410  386 / 459  554 / 248  323 / 540  115 / 629
