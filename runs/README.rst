@@ -16,6 +16,7 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_place_2``  work tree  placement    -338.8*   -44,300*  +34.0     1,232,847  --     --
 ``thermal_ctx_place_3``  work tree  placement    -126.4*   -6,210*   +22.5     9          --     --
 ``thermal_ctx_place_4``  8ebd9b9    placement    +24.5     0         +28.0     791        --     5,030
+``thermal_ctx_place_5``  840adf7    placement    +19.3     0         +28.4     18         --     5,020
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
