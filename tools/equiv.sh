@@ -1,6 +1,6 @@
 #!/bin/bash
 # Equivalence of a layout netlist with the RTL, by gatesyn ref and eqcheck
-# usage: tools/equiv.sh WORK TOP NETLIST STAGES "LIBERTY FILES" "RTL FILES"
+# usage: tools/equiv.sh WORK TOP NETLIST STAGES "LIBERTY FILES" "RTL FILES" ["BLACK BOXES"]
 set -euo pipefail
 
 work=$1
@@ -9,6 +9,8 @@ netlist=$3
 stages=$4
 libs=$5
 rtl=$6
+boxes=${7:-}
+threads=${EQUIV_THREADS:-8}
 
 # eqcheck refuses paths through links and inputs in its working folder
 mkdir -p "$work"
@@ -20,9 +22,13 @@ lib_args=()
 for lib in $libs; do
     lib_args+=(--lib "$lib")
 done
+box_args=()
+for box in $boxes; do
+    box_args+=(--blackbox "$box")
+done
 
 # reference without the scan outputs, which the RTL ties low
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl
 
 # the layout netlist, with scan_out turned into an inner wire
@@ -65,7 +71,7 @@ reset: {rst_n: 0}
 reset_cycles: 16
 hints: ['in/stages']
 budget_wall_s: 1800
-threads: 8
+threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
