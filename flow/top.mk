@@ -110,16 +110,30 @@ $(TOP_OUT)/thermal_ctx.png: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/pict
 	$(PICTURE) flow/thermal_ctx/picture.tcl
 	convert $@ -resize 50% -colors 8 -strip $(@:.png=_small.png)
 
+# equivalence of the placed netlist with the RTL, scan_en held low and the banks boxed
+$(TOP_OUT)/equiv.ok: $(TOP_OUT)/4_place.def $(TOP_RTL)
+	@mkdir -p $(TOP_LOGS)
+	set -o pipefail; EQUIV_THREADS=$(TOP_THREADS) $(EQUIVALENCE) $(TOP_OUT)/equiv thermal_ctx \
+	  $(TOP_OUT)/4_place.v $(TOP_OUT)/synth/stages "$(call top_cell_libs,$(TOP_LAYOUT_VT))" "$(TOP_RTL)" ctx_bank \
+	  2>&1 | tee $(TOP_LOGS)/equiv.log
+	touch $@
+
 # constraints and taps of the placed top, by the sign-off command
 top-early: $(TOP_OUT)/4_place.def $(TOP_BANK_VIEW_FILES)
 	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/4_place.def --out $(TOP_OUT)/early \
 	  $(if $(TOP_BANK_VIEWS),,-D bank_views=$(TOP_OUT)/bank_views)
 
-.PHONY: top-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
+# the same on the synthesized netlist, for a run that does not place the top
+top-early-synth: $(TOP_OUT)/synth/thermal_ctx.v $(TOP_BANK_VIEW_FILES)
+	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/synth/thermal_ctx.v --out $(TOP_OUT)/early_synth \
+	  $(if $(TOP_BANK_VIEWS),,-D bank_views=$(TOP_OUT)/bank_views)
+
+.PHONY: top-equiv top-early-synth top-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
 top-synth: $(TOP_OUT)/synth/thermal_ctx.v
 top-floorplan: $(TOP_OUT)/2_pdn.def
 top-place: $(TOP_OUT)/4_place.def
 top-repair: $(TOP_OUT)/7_repair_timing.def $(TOP_OUT)/thermal_ctx.png
 top-report: $(TOP_OUT)/reports/bank_ports.rpt
 top-views: $(TOP_BANK_VIEW_FILES)
-top-ci: top-place top-early
+top-equiv: $(TOP_OUT)/equiv.ok
+top-ci: top-place top-equiv top-early
