@@ -45,6 +45,8 @@ set interfaces {
     fill       in  {fill_valid fill_walk* fill_resp* fill_data*}
     config     in  {cfg_base* cfg_chain_limit* cfg_clear}
     reset      in  {rst_n}
+    scan_in    in  {scan_in*}
+    scan_out   out {scan_out*}
 }
 proc worst_arrival {pin} {
     set rise [get_property $pin arrival_max_rise]
