@@ -427,15 +427,16 @@ package ctx_ref_pkg;
       return status;
     endfunction
 
-    // The drain taken at edge accept ended at edge done. No packet of an
-    // older epoch is left, and every retired answer is out of reach.
-    function void drained(longint accept, longint done);
+    // The drain taken at edge accept ended at edge done. Answers of epochs
+    // before keep_epoch, the oldest of any packet still open, and answers
+    // retired before now are out of reach.
+    function void drained(longint accept, longint done, int unsigned keep_epoch);
       retired(accept, done);
       foreach (versions[key]) begin
         ctx_version_q kept;
         kept = {};
         for (int index = 0; index < versions[key].size(); index++)
-          if (versions[key][index].epoch == epoch
+          if (versions[key][index].epoch >= keep_epoch
               && versions[key][index].retire_done == FOREVER)
             kept.push_back(versions[key][index]);
         versions[key] = kept;
@@ -486,17 +487,25 @@ package ctx_ref_pkg;
       retired(accept, done);
     endfunction
 
-    // Reset at edge when: reset configuration, nothing outstanding.
-    function void reset(longint when);
-      config_state = config_reset();
-      new_epoch(when);
+    // Keeps only the present answer of every key. Right only while nothing
+    // is cached and no lookup is open, as after a drain that dropped every
+    // cached bucket.
+    function void settle();
       retired_by.delete();
       foreach (versions[key]) begin
         ctx_version_q kept;
         kept = {};
         kept.push_back(versions[key][versions[key].size() - 1]);
+        kept[0].start = 0;
         versions[key] = kept;
       end
+    endfunction
+
+    // Reset at edge when: reset configuration, nothing outstanding.
+    function void reset(longint when);
+      config_state = config_reset();
+      new_epoch(when);
+      settle();
     endfunction
 
     // Whether a lookup of key taken at edge accept, in epoch packet_epoch,

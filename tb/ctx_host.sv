@@ -27,9 +27,15 @@ package ctx_host_pkg;
     ctx_read_t reads[$];
     bit busy_id[256];
     int unsigned reads_of[bit [41:0]];
+    bit [7:0] last_id[bit [41:0]];
+    int latency_of[bit [41:0]];
     longint total_reads = 0;
     longint total_beats = 0;
     int walks = 16;
+
+    // reads in flight per bank, and the most seen since clear_peaks
+    int in_flight[8];
+    int peak[8];
 
     // latency from the AR transfer to the beat transfer, in cycles
     int latency_min = 20;
@@ -49,6 +55,8 @@ package ctx_host_pkg;
     function void reset();
       reads = {};
       offered = -1;
+      foreach (in_flight[bank])
+        in_flight[bank] = 0;
       foreach (busy_id[id])
         busy_id[id] = 0;
     endfunction
@@ -69,14 +77,23 @@ package ctx_host_pkg;
       if (busy_id[arid])
         report_error($sformatf("AR ID %h at edge %0d is already in flight", arid, now));
       busy_id[arid] = 1;
+      in_flight[arid[7:5]]++;
+      if (in_flight[arid[7:5]] > peak[arid[7:5]])
+        peak[arid[7:5]] = in_flight[arid[7:5]];
       read.id = arid;
       read.address = araddr[47:6];
       read.issued = now;
-      read.due = now + random.range(latency_min, latency_max);
+      if (latency_of.exists(read.address))
+        read.due = now + latency_of[read.address];
+      else
+        read.due = now + random.range(latency_min, latency_max);
+      if (read.due <= now)
+        read.due = now + 1;
       read.held = hold_reads;
       read.data = model.memory.read(read.address);
       read.resp = model.memory.read_resp(read.address);
       reads.push_back(read);
+      last_id[read.address] = arid;
       if (reads_of.exists(read.address))
         reads_of[read.address]++;
       else
@@ -149,8 +166,14 @@ package ctx_host_pkg;
       return 1;
     endfunction
 
+    function void clear_peaks();
+      foreach (peak[bank])
+        peak[bank] = 0;
+    endfunction
+
     function void taken();
       busy_id[reads[offered].id] = 0;
+      in_flight[reads[offered].id[7:5]]--;
       reads.delete(offered);
       offered = -1;
       total_beats++;

@@ -17,6 +17,9 @@ package ctx_scoreboard_pkg;
     ctx_model model;
     ctx_record_t open[$];
 
+    // no lookup taken since every cached bucket was last dropped
+    bit cold = 1;
+
     longint accepted = 0;
     longint answered = 0;
     longint by_status[8];
@@ -38,7 +41,10 @@ package ctx_scoreboard_pkg;
       record.drain = 0;
       record.status = ST_DONE;
       case (packet.op)
-        OP_LOOKUP: model.track(packet.key);
+        OP_LOOKUP: begin
+          model.track(packet.key);
+          cold = 0;
+        end
         OP_INVALIDATE_KEY: model.invalidate(packet.key, now);
         OP_SET_BASE_LO, OP_SET_BASE_HI, OP_SET_SIZE, OP_SET_SEED, OP_SET_CHAIN_LIMIT,
         OP_INVALIDATE_ALL, OP_FENCE: begin
@@ -135,13 +141,27 @@ package ctx_scoreboard_pkg;
         last_latency = offered - record.accept;
         if (record.packet.op == OP_INVALIDATE_KEY)
           model.invalidate_done(record.accept, now);
-        if (record.drain)
-          model.drained(record.accept, now);
+        if (record.drain) begin
+          model.drained(record.accept, now, oldest_epoch());
+          if (record.status == ST_DONE && record.packet.op inside {OP_SET_BASE_LO, OP_SET_BASE_HI,
+              OP_SET_SIZE, OP_SET_SEED, OP_INVALIDATE_ALL} && open.size() == 0)
+            cold = 1;
+        end
       end
+    endfunction
+
+    local function int unsigned oldest_epoch();
+      int unsigned oldest;
+      oldest = model.epoch;
+      foreach (open[index])
+        if (open[index].epoch < oldest)
+          oldest = open[index].epoch;
+      return oldest;
     endfunction
 
     function void reset(longint now);
       open = {};
+      cold = 1;
       model.reset(now);
     endfunction
 

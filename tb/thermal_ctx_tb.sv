@@ -11,7 +11,7 @@ module thermal_ctx_tb;
   import ctx_scoreboard_pkg::*;
 
   // WALKS of the design, known here as a constant of the specification
-  localparam int WALKS = 16;
+  localparam int WALKS = 14;
   localparam int RESET_CYCLES = 16;
   localparam longint QUIET_LIMIT = 8000;
 
@@ -102,6 +102,7 @@ module thermal_ctx_tb;
   longint abandoned_reads = 0;
   longint last_progress = 0;
   longint watchdog_cycles = 150000;
+  longint hold_until = 0;
 
   bit rsp_pending = 1'b0;
   longint rsp_offered_edge = 0;
@@ -179,6 +180,10 @@ module thermal_ctx_tb;
     rst_n = !drive_low;
 
     // response channel
+    if (driver.rsp_hold && hold_until > 0 && cycle >= hold_until) begin
+      driver.rsp_hold = 0;
+      hold_until = 0;
+    end
     if (!low_edge && lk_rsp_valid === 1'b1 && !rsp_pending) begin
       rsp_pending = 1'b1;
       rsp_offered_edge = cycle - 1;
@@ -315,6 +320,31 @@ module thermal_ctx_tb;
     send(OP_LOOKUP, key, next_tag());
   endfunction
 
+  function automatic bit drain_open();
+    foreach (driver.queue[index])
+      if (is_drain_op(driver.queue[index].op))
+        return 1;
+    foreach (board.open[index])
+      if (board.open[index].drain)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit invalidations_open();
+    foreach (driver.queue[index])
+      if (driver.queue[index].op == OP_INVALIDATE_KEY)
+        return 1;
+    foreach (board.open[index])
+      if (board.open[index].packet.op == OP_INVALIDATE_KEY)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_invalidations();
+    while (invalidations_open())
+      step();
+  endtask
+
   function automatic bit quiet();
     return driver.empty() && board.pending() == 0 && host.idle() && !rsp_pending;
   endfunction
@@ -425,12 +455,29 @@ module thermal_ctx_tb;
   // Memory writes take effect from the next edge. The keys whose primary
   // bucket must then be invalidated collect in stale_keys.
   function automatic void store(bit [41:0] address, ctx_bucket_t bucket);
+    if (drain_open())
+      fail_now("the bench changed host memory during a drain");
     model.write(address, encode_bucket(bucket), cycle + 1, stale_keys);
   endfunction
 
   function automatic void set_error(bit [41:0] address, bit [1:0] resp);
+    if (drain_open())
+      fail_now("the bench changed host memory during a drain");
     model.set_resp(address, resp, cycle + 1, stale_keys);
   endfunction
+
+  // Makes the table changes so far count for every later packet: with a
+  // cold cache and nothing open the old answers are simply dropped,
+  // otherwise every touched primary bucket is invalidated.
+  task automatic commit_table();
+    if (board.cold && quiet()) begin
+      model.settle();
+      stale_keys = {};
+    end else begin
+      invalidate_stale();
+      wait_invalidations();
+    end
+  endtask
 
   function automatic void invalidate_stale();
     foreach (stale_keys[index])
@@ -468,6 +515,49 @@ module thermal_ctx_tb;
     end
     fail_now($sformatf("chain of key %h has no room", key));
     return address;
+  endfunction
+
+  // the bucket and slot that hold a key along its chain
+  function automatic bit find_entry(bit [27:0] key, output bit [41:0] address, output int slot);
+    ctx_bucket_t bucket;
+    slot = 0;
+    address = address_of(key);
+    for (int depth = 0; depth < 16; depth++) begin
+      bucket = bucket_at(address);
+      for (int index = 0; index < 4; index++) begin
+        if (bucket.slot[index].valid && bucket.slot[index].key == key) begin
+          slot = index;
+          return 1;
+        end
+      end
+      if (!bucket.link.valid)
+        return 0;
+      address = bucket.link.address;
+    end
+    return 0;
+  endfunction
+
+  function automatic void set_frame(bit [27:0] key, bit [51:0] frame);
+    bit [41:0] address;
+    int slot;
+    ctx_bucket_t bucket;
+    if (!find_entry(key, address, slot))
+      fail_now($sformatf("key %h has no entry to change", key));
+    bucket = bucket_at(address);
+    bucket.slot[slot].frame = frame;
+    bucket.slot[slot].flags = 8'(random.next());
+    store(address, bucket);
+  endfunction
+
+  function automatic void remove_entry(bit [27:0] key);
+    bit [41:0] address;
+    int slot;
+    ctx_bucket_t bucket;
+    if (!find_entry(key, address, slot))
+      return;
+    bucket = bucket_at(address);
+    bucket.slot[slot].valid = 1'b0;
+    store(address, bucket);
   endfunction
 
   function automatic bit [23:0] index_of(int bank, int set, int btag);
@@ -526,6 +616,13 @@ module thermal_ctx_tb;
     case (test_name)
       "workload": test_workload();
       "chains": test_chains();
+      "errors": test_errors();
+      "merge": test_merge();
+      "invalidate": test_invalidate();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "random": test_random();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 

@@ -52,6 +52,7 @@
       void'(add_entry(key, new_frame(), 8'(random.next())));
       keys.push_back(key);
     end
+    commit_table();
   endtask
 
   // one key in every set below set_limit of every bank, bucket tag 0
@@ -64,6 +65,7 @@
         keys.push_back(key);
       end
     end
+    commit_table();
   endtask
 
   // keys in fresh buckets of the sets from set_low up, about half of them
@@ -82,6 +84,7 @@
         void'(add_entry(key, new_frame(), 8'(random.next())));
       keys.push_back(key);
     end
+    commit_table();
   endtask
 
   // Pushes count lookups, miss_percent of them from the miss keys in
@@ -168,7 +171,7 @@
     configure(OP_SET_SIZE, 28'd24);
     begin
       bit used[bit [27:0]];
-      while (stream.size() < 1400) begin
+      while (stream.size() < 1800) begin
         key = 28'(random.next());
         if (used.exists(key))
           continue;
@@ -177,25 +180,32 @@
         stream.push_back(key);
       end
     end
+    commit_table();
     host.set_latency(384, 416);
     host.order = ORDER_RANDOM;
     foreach (stream[index])
       lookup(stream[index]);
+    host.clear_peaks();
     step(900);
     answered_before = board.answered;
-    step(1600);
+    step(4000);
     if (driver.empty())
       report_error("the all-miss stream ran out before the end of its window");
-    $display("FIGURE misses_per_rtt %.1f", ratio((board.answered - answered_before) * 400, 1600));
+    $display("FIGURE misses_per_rtt %.1f", ratio((board.answered - answered_before) * 400, 4000));
     $display("FIGURE walks %0d", WALKS);
+    $display("most reads in flight per bank: %p", host.peak);
+    foreach (host.peak[bank])
+      if (host.peak[bank] < WALKS)
+        report_error($sformatf("bank %0d had at most %0d reads in flight in the all-miss stream, not %0d",
+                               bank, host.peak[bank], WALKS));
     wait_quiet();
 
     // full load: hits with 25% misses, lk_req_valid held high
     configure(OP_SET_SIZE, 28'd14);
     fill_hot_sets(128, hot);
+    pick_miss_keys(700, 128, miss);
     host.set_latency(20, 40);
     warm(hot);
-    pick_miss_keys(700, 128, miss);
     host.set_latency(384, 416);
     push_mixed(2400, 25, hot, miss);
     measure_rate(400, 1600, mixed_rate, start_edge);
@@ -279,7 +289,7 @@
       store(self_primary, bucket);
       self_absent = key_at(index, 1);
     end
-    stale_keys = {};
+    commit_table();
 
     foreach (limits[pass]) begin
       configure(OP_SET_CHAIN_LIMIT, {25'(random.next()), 3'(limits[pass])});
@@ -314,7 +324,7 @@
     bucket = '0;
     bucket.slot[0] = make_slot(28'h123_4567, new_frame(), 8'h5a);
     store(address, bucket);
-    stale_keys = {};
+    commit_table();
     for (int round = 0; round < 2; round++) begin
       lookup(28'h0);
       wait_quiet();
@@ -367,4 +377,955 @@
     if (board.by_status[ST_HIT] == 0 || board.by_status[ST_CHAIN_LIMIT] == 0
         || board.by_status[ST_NOT_FOUND] == 0)
       report_error("the chain run missed one of HIT, NOT_FOUND and CHAIN_LIMIT");
+  endtask
+
+  // keys of one bucket: the first count fill the primary and later ones go
+  // to overflow buckets, four a bucket
+  task automatic fill_chain(bit [23:0] index, int count, ref bit [27:0] keys[$]);
+    bit [27:0] key;
+    for (int serial = 1; serial <= count; serial++) begin
+      key = key_at(index, serial);
+      void'(add_entry(key, new_frame(), 8'(random.next())));
+      keys.push_back(key);
+    end
+    commit_table();
+  endtask
+
+  // read errors: BUS_ERROR only for the walk's own key
+  task automatic test_errors();
+    bit [27:0] keys[$];
+    bit [27:0] other[$];
+    bit [27:0] key;
+    bit [41:0] address;
+    bit [41:0] failing;
+    bit [23:0] index;
+    int unsigned reads_start;
+    int set;
+
+    set_table(42'h0_3450_0000, 5'd13, 28'(random.next()));
+    host.set_latency(30, 60);
+
+    // primary read with EXOKAY, SLVERR and DECERR, three lookups merged
+    for (int resp = 1; resp < 4; resp++) begin
+      keys = {};
+      fill_chain(index_of(resp, random.below(256), 0), 1, keys);
+      address = address_of(keys[0]);
+      set_error(address, 2'(resp));
+      invalidate_stale();
+      reads_start = host.count(address);
+      repeat (3)
+        lookup(keys[0]);
+      wait_quiet();
+      expect_reads("three lookups of a key whose bucket read fails", address, reads_start, 1);
+      set_error(address, 2'd0);
+      invalidate_stale();
+      lookup(keys[0]);
+      wait_quiet();
+    end
+
+    // overflow read errors at depth 1 and 2, from memory and from a cached
+    // primary bucket
+    for (int depth = 1; depth <= 2; depth++) begin
+      keys = {};
+      fill_chain(index_of(4, random.below(256), 1), 4 * depth + 2, keys);
+      failing = model.path_of[keys[4 * depth]][depth];
+      set_error(failing, 2'd2 + 2'(depth - 1));
+      invalidate_stale();
+      for (int round = 0; round < 2; round++) begin
+        foreach (keys[position])
+          lookup(keys[position]);
+        lookup(keys[keys.size() - 1]);
+        wait_quiet();
+      end
+      set_error(failing, 2'd0);
+      invalidate_stale();
+      wait_quiet();
+    end
+
+    // keys of two buckets of one set: an error on one bucket reaches only
+    // the lookups of that bucket
+    for (int order = 0; order < 2; order++) begin
+      keys = {};
+      other = {};
+      set = random.below(256);
+      fill_chain(index_of(2, set, 0), 2, keys);
+      fill_chain(index_of(2, set, 1), 2, other);
+      set_error(address_of(keys[0]), 2'd2);
+      invalidate_stale();
+      if (order == 0) begin
+        lookup(keys[0]);
+        lookup(other[0]);
+        lookup(keys[1]);
+        lookup(other[1]);
+      end else begin
+        lookup(other[0]);
+        lookup(keys[0]);
+        lookup(other[1]);
+        lookup(keys[1]);
+      end
+      wait_quiet();
+      if (board.last_result.status == ST_BUS_ERROR && board.last_packet.key inside {other})
+        report_error("a lookup of a sound bucket got BUS_ERROR");
+    end
+
+    // one bucket: the primary beat holds B, the walk of A goes on to an
+    // overflow bucket whose read fails at once, before B has replayed
+    for (int round = 0; round < 3; round++) begin
+      keys = {};
+      index = index_of(3, random.below(256), 2);
+      fill_chain(index, 5, keys);
+      address = address_of(keys[0]);
+      failing = model.path_of[keys[4]][1];
+      set_error(failing, 2'd3);
+      invalidate_stale();
+      host.latency_of[address] = 40;
+      host.latency_of[failing] = round;
+      lookup(keys[4]);
+      lookup(keys[4]);
+      lookup(keys[0]);
+      lookup(keys[1]);
+      lookup(keys[2]);
+      wait_quiet();
+      host.latency_of.delete(address);
+      host.latency_of.delete(failing);
+      set_error(failing, 2'd0);
+      invalidate_stale();
+      wait_quiet();
+    end
+
+    // many failing and sound walks at once, newest beat first
+    host.order = ORDER_NEWEST;
+    host.set_latency(5, 200);
+    keys = {};
+    for (int bank = 0; bank < 8; bank++)
+      fill_chain(index_of(bank, random.below(256), 3), 6, keys);
+    foreach (keys[position])
+      if (random.chance(40))
+        set_error(model.path_of[keys[position]][random.below(model.path_of[keys[position]].size())],
+                  2'd2 + 2'(random.below(2)));
+    invalidate_stale();
+    for (int round = 0; round < 3; round++) begin
+      for (int count = 0; count < 2 * keys.size(); count++)
+        lookup(keys[random.below(keys.size())]);
+      wait_quiet();
+    end
+    if (board.by_status[ST_BUS_ERROR] == 0)
+      report_error("the error run saw no BUS_ERROR");
+  endtask
+
+  // merged misses, keyed waiters, shared sets and the miss queue
+  task automatic test_merge();
+    bit [27:0] keys[$];
+    bit [27:0] other[$];
+    bit [27:0] hot[$];
+    bit [27:0] miss[$];
+    bit [27:0] key;
+    bit [41:0] address;
+    bit [41:0] overflow;
+    bit [41:0] deep;
+    bit [41:0] first;
+    bit [41:0] second;
+    bit [23:0] index;
+    int unsigned reads_start;
+    int unsigned primary_start;
+    int unsigned deep_start;
+    int set;
+    real rate;
+    longint start_edge;
+
+    set_table(42'h0_4560_0000, 5'd13, 28'(random.next()));
+    host.set_latency(100, 120);
+
+    // five lookups of one uncached key share one read
+    keys = {};
+    fill_chain(index_of(1, random.below(128), 0), 1, keys);
+    address = address_of(keys[0]);
+    reads_start = host.count(address);
+    repeat (5)
+      lookup(keys[0]);
+    wait_quiet();
+    expect_reads("five lookups of one uncached key", address, reads_start, 1);
+
+    // more lookups of one key than the walk can hold
+    keys = {};
+    fill_chain(index_of(1, random.range(128, 255), 1), 1, keys);
+    address = address_of(keys[0]);
+    reads_start = host.count(address);
+    repeat (14)
+      lookup(keys[0]);
+    wait_quiet();
+    $display("fourteen lookups of one uncached key: %0d reads", host.count(address) - reads_start);
+
+    // five lookups of a key in an overflow bucket share one read of it
+    keys = {};
+    index = index_of(2, random.below(256), 0);
+    fill_chain(index, 9, keys);
+    address = index_address(model.config_state, index);
+    overflow = model.path_of[keys[4]][1];
+    deep = model.path_of[keys[8]][2];
+    lookup(keys[0]);
+    wait_quiet();
+    reads_start = host.count(overflow);
+    primary_start = host.count(address);
+    repeat (5)
+      lookup(keys[4]);
+    wait_quiet();
+    expect_reads("five lookups of an overflow key", overflow, reads_start, 1);
+    expect_reads("five lookups of an overflow key, cached primary", address, primary_start, 0);
+    reads_start = host.count(overflow);
+    deep_start = host.count(deep);
+    repeat (5)
+      lookup(keys[8]);
+    wait_quiet();
+    expect_reads("five lookups of a key two links deep, first overflow", overflow, reads_start, 1);
+    expect_reads("five lookups of a key two links deep, second overflow", deep, deep_start, 1);
+
+    // other keys of one bucket wait with their keys and replay
+    keys = {};
+    fill_chain(index_of(3, random.below(256), 0), 3, keys);
+    address = address_of(keys[0]);
+    reads_start = host.count(address);
+    foreach (keys[position])
+      lookup(keys[position]);
+    wait_quiet();
+    expect_reads("three keys of one uncached bucket", address, reads_start, 1);
+    keys = {};
+    index = index_of(3, random.below(256), 1);
+    fill_chain(index, 4, keys);
+    keys.push_back(key_at(index, 7));
+    for (int round = 0; round < 2; round++) begin
+      foreach (keys[position])
+        lookup(keys[position]);
+      lookup(keys[0]);
+    end
+    wait_quiet();
+
+    // keys in three and four buckets of one set are all answered
+    for (int buckets = 3; buckets <= 4; buckets++) begin
+      keys = {};
+      set = random.below(256);
+      for (int btag = 0; btag < buckets; btag++)
+        fill_chain(index_of(4, set, btag), buckets - 2, keys);
+      for (int round = 0; round < 2; round++) begin
+        foreach (keys[position])
+          lookup(keys[position]);
+        step(random.range(0, 60));
+      end
+      wait_quiet();
+    end
+
+    // two buckets of one set filled in neighbouring cycles, in both orders
+    for (int order = 0; order < 2; order++) begin
+      keys = {};
+      other = {};
+      set = random.below(256);
+      fill_chain(index_of(5, set, 0), 3, keys);
+      fill_chain(index_of(5, set, 1), 2, other);
+      first = address_of(keys[0]);
+      second = address_of(other[0]);
+      host.hold_reads = 1;
+      foreach (keys[position])
+        lookup(keys[position]);
+      foreach (other[position])
+        lookup(other[position]);
+      wait_read(first);
+      wait_read(second);
+      step(8);
+      host.hold_reads = 0;
+      if (order == 0) begin
+        void'(host.release_address(first, cycle, 2));
+        void'(host.release_address(second, cycle, 3));
+      end else begin
+        void'(host.release_address(second, cycle, 2));
+        void'(host.release_address(first, cycle, 3));
+      end
+      host.release_all(cycle);
+      wait_quiet();
+    end
+
+    // a new hot flow, one lookup in four, against cached traffic
+    configure(OP_SET_SIZE, 28'd14);
+    fill_hot_sets(128, hot);
+    keys = {};
+    fill_chain(index_of(6, 200, 3), 1, keys);
+    pick_miss_keys(700, 128, miss);
+    host.set_latency(20, 40);
+    warm(hot);
+    host.set_latency(384, 416);
+    driver.clear_statistics();
+    for (int count = 0; count < 600; count++) begin
+      if (count % 4 == 0)
+        lookup(keys[0]);
+      else
+        lookup(hot[random.below(hot.size())]);
+    end
+    wait_quiet();
+    $display("FIGURE hot_flow_stall_cycles %0d", driver.longest_stall);
+
+    // hits with 25% misses at full rate
+    push_mixed(2400, 25, hot, miss);
+    measure_rate(400, 1600, rate, start_edge);
+    $display("FIGURE mixed_lookups_per_cycle %.3f", rate);
+    wait_quiet();
+  endtask
+
+  // invalidations racing hits, walks and fills, and the reviewed cases
+  task automatic test_invalidate();
+    bit [27:0] keys[$];
+    bit [27:0] other[$];
+    bit [27:0] busy[$];
+    bit [27:0] hot[$];
+    bit [27:0] key;
+    bit [41:0] address;
+    bit [41:0] overflow;
+    bit [41:0] copy;
+    bit [41:0] primary;
+    bit [41:0] second;
+    bit [23:0] index;
+    ctx_bucket_t bucket;
+    int unsigned reads_start[$];
+    int set;
+
+    set_table(42'h0_5670_0000, 5'd13, 28'(random.next()));
+    host.set_latency(20, 40);
+
+    // a cached key looked up in every cycle while its entry changes
+    keys = {};
+    fill_chain(index_of(1, random.below(256), 0), 2, keys);
+    warm(keys);
+    for (int round = 0; round < 4; round++) begin
+      for (int count = 0; count < 40; count++)
+        lookup(keys[count % 2]);
+      step(random.range(5, 30));
+      set_frame(keys[0], new_frame());
+      invalidate_stale();
+      wait_quiet();
+    end
+
+    // the entry changes while its read is out, around the time it returns
+    for (int offset = -6; offset <= 6; offset++) begin
+      keys = {};
+      fill_chain(index_of(2, 100 + offset, 0), 1, keys);
+      address = address_of(keys[0]);
+      invalidate_stale();
+      wait_quiet();
+      host.latency_of[address] = 30;
+      lookup(keys[0]);
+      lookup(keys[0]);
+      wait_read(address);
+      step(27 + offset);
+      set_frame(keys[0], new_frame());
+      invalidate_stale();
+      repeat (3)
+        lookup(keys[0]);
+      wait_quiet();
+      host.latency_of.delete(address);
+    end
+
+    // the host relinks to a copy, invalidates, and reuses the old overflow
+    // bucket once the DONE is back
+    for (int round = 0; round < 2; round++) begin
+      keys = {};
+      index = index_of(3, random.below(256), round);
+      fill_chain(index, 5, keys);
+      primary = address_of(keys[0]);
+      overflow = model.path_of[keys[4]][1];
+      lookup(keys[0]);
+      wait_quiet();
+      host.latency_of[overflow] = 200;
+      repeat (round + 1)
+        lookup(keys[4]);
+      wait_read(overflow);
+      step(20);
+      bucket = bucket_at(overflow);
+      for (int slot = 0; slot < 4; slot++)
+        if (bucket.slot[slot].valid && bucket.slot[slot].key == keys[4])
+          bucket.slot[slot].frame = new_frame();
+      overflow_next++;
+      copy = overflow_next;
+      store(copy, bucket);
+      bucket = bucket_at(primary);
+      bucket.link = link_to(copy);
+      store(primary, bucket);
+      invalidate_stale();
+      wait_invalidations();
+      bucket = bucket_at(overflow);
+      for (int slot = 0; slot < 4; slot++)
+        bucket.slot[slot] = entry(keys[4], 52'hd_ead0_0000_0bad, 8'hff);
+      bucket.link = link_to(overflow);
+      store(overflow, bucket);
+      if (stale_keys.size() != 0)
+        report_error("the reused bucket is still on a chain");
+      lookup(keys[4]);
+      wait_quiet();
+      host.latency_of.delete(overflow);
+    end
+
+    // a finished walk whose HIT waits behind a full response path when the
+    // invalidation arrives, once with a keyed waiter holding the set
+    for (int variant = 0; variant < 2; variant++) begin
+      hot = {};
+      keys = {};
+      for (int count = 0; count < 32; count++)
+        fill_chain(index_of(4, count, 0), 1, hot);
+      warm(hot);
+      fill_chain(index_of(4, 64 + variant, 0), 2, keys);
+      address = address_of(keys[0]);
+      invalidate_stale();
+      wait_quiet();
+      host.latency_of[address] = 40;
+      driver.rsp_hold = 1;
+      lookup(keys[0]);
+      if (variant == 1)
+        lookup(keys[1]);
+      foreach (hot[position])
+        lookup(hot[position]);
+      wait_read(address);
+      step(60);
+      set_frame(keys[0], new_frame());
+      invalidate_stale();
+      step(30);
+      driver.rsp_hold = 0;
+      wait_invalidations();
+      lookup(keys[0]);
+      lookup(keys[0]);
+      wait_quiet();
+      host.latency_of.delete(address);
+    end
+
+    // a lookup queued for an overflow walk while every walk of its bank is
+    // busy, across an invalidation that unlinks and frees the bucket
+    keys = {};
+    busy = {};
+    index = index_of(5, 200, 0);
+    fill_chain(index, 5, keys);
+    primary = address_of(keys[0]);
+    overflow = model.path_of[keys[4]][1];
+    for (int count = 0; count < WALKS + 2; count++)
+      fill_chain(index_of(5, count, 1), 1, busy);
+    lookup(keys[0]);
+    wait_quiet();
+    host.set_latency(300, 320);
+    foreach (busy[position])
+      lookup(busy[position]);
+    step(30);
+    lookup(keys[4]);
+    step(20);
+    bucket = bucket_at(primary);
+    bucket.link.valid = 1'b0;
+    store(primary, bucket);
+    invalidate_stale();
+    wait_invalidations();
+    bucket = bucket_at(overflow);
+    bucket.slot[0] = entry(keys[4], 52'hd_ead0_0000_0bad, 8'hff);
+    store(overflow, bucket);
+    wait_quiet();
+    if (board.last_packet.key == keys[4] && board.last_result.status != ST_NOT_FOUND)
+      report_error("the queued overflow lookup did not restart from its primary bucket");
+    host.set_latency(20, 40);
+
+    // a restarted overflow walk and a keyed waiter on another bucket of
+    // its set, with both beats in neighbouring cycles
+    for (int order = 0; order < 2; order++) begin
+      keys = {};
+      other = {};
+      set = 10 + order;
+      fill_chain(index_of(6, set, 0), 5, keys);
+      fill_chain(index_of(6, set, 1), 2, other);
+      primary = address_of(keys[0]);
+      second = address_of(other[0]);
+      overflow = model.path_of[keys[4]][1];
+      lookup(keys[0]);
+      wait_quiet();
+      host.hold_reads = 1;
+      lookup(keys[4]);
+      wait_read(overflow);
+      lookup(other[0]);
+      lookup(other[1]);
+      wait_read(second);
+      step(10);
+      send(OP_INVALIDATE_KEY, keys[4], next_tag());
+      wait_invalidations();
+      void'(host.release_address(overflow, cycle, 1));
+      wait_read(primary);
+      step(4);
+      host.hold_reads = 0;
+      if (order == 0) begin
+        void'(host.release_address(second, cycle, 2));
+        void'(host.release_address(primary, cycle, 3));
+      end else begin
+        void'(host.release_address(primary, cycle, 2));
+        void'(host.release_address(second, cycle, 3));
+      end
+      host.release_all(cycle);
+      wait_quiet();
+    end
+
+    // INVALIDATE_ALL to banks that have sat idle, then lookups
+    hot = {};
+    for (int bank = 0; bank < 8; bank++)
+      for (int count = 0; count < 8; count++)
+        fill_chain(index_of(bank, 128 + count, 2), 1, hot);
+    warm(hot);
+    step(300);
+    foreach (hot[position])
+      set_frame(hot[position], new_frame());
+    stale_keys = {};
+    reads_start = {};
+    foreach (hot[position])
+      reads_start.push_back(host.count(address_of(hot[position])));
+    configure(OP_INVALIDATE_ALL, 28'(random.next()));
+    warm(hot);
+    foreach (hot[position])
+      expect_reads("lookup after INVALIDATE_ALL to an idle bank", address_of(hot[position]),
+                   reads_start[position], 1);
+  endtask
+
+  // configuration packets, drains, BAD_OP and tags
+  task automatic test_config();
+    bit [27:0] keys[$];
+    bit [27:0] sample[$];
+    bit [27:0] key;
+    bit [41:0] base;
+    bit [27:0] hash_seed;
+    bit [9:0] tag;
+    longint reads_start;
+    int unsigned size;
+    bit [3:0] ops[$];
+    bit [27:0] values[$];
+    bit expect_clear[$];
+
+    base = 42'h0_6780_0000;
+    hash_seed = 28'(random.next());
+    set_table(base, 5'd12, hash_seed);
+    host.set_latency(20, 60);
+    fill_random_buckets(128, 4096, keys);
+    for (int count = 0; count < 16; count++)
+      sample.push_back(keys[count * 8]);
+
+    // which packets drop the cached buckets, with the values already held
+    ops = '{OP_SET_BASE_LO, OP_SET_BASE_HI, OP_SET_SIZE, OP_SET_SEED, OP_SET_CHAIN_LIMIT,
+            OP_FENCE, OP_INVALIDATE_ALL, OP_SET_SIZE, OP_SET_SIZE, OP_SET_CHAIN_LIMIT};
+    values = {};
+    values.push_back(base[27:0]);
+    values.push_back({14'(random.next()), base[41:28]});
+    values.push_back({23'(random.next()), 5'd12});
+    values.push_back(hash_seed);
+    values.push_back({25'(random.next()), 3'd4});
+    values.push_back(28'(random.next()));
+    values.push_back(28'(random.next()));
+    values.push_back(28'd2);
+    values.push_back(28'd25);
+    values.push_back(28'd7);
+    expect_clear = '{1, 1, 1, 1, 0, 0, 1, 0, 0, 0};
+    foreach (ops[position]) begin
+      warm(sample);
+      reads_start = host.total_reads;
+      configure(ops[position], values[position]);
+      warm(sample);
+      if ((host.total_reads - reads_start) != (expect_clear[position] ? sample.size() : 0))
+        report_error($sformatf("%s %h: %0d reads for %0d lookups of cached keys",
+                               op_text(ops[position]), values[position],
+                               host.total_reads - reads_start, sample.size()));
+    end
+
+    // a new base, size and seed each read the new buckets
+    set_base(base + 42'h10_0000);
+    foreach (keys[position])
+      if (position % 2 == 0)
+        void'(add_entry(keys[position], new_frame(), 8'(random.next())));
+    commit_table();
+    warm(keys);
+    configure(OP_SET_SIZE, 28'd13);
+    foreach (keys[position])
+      if (position % 3 == 0)
+        void'(add_entry(keys[position], new_frame(), 8'(random.next())));
+    commit_table();
+    warm(keys);
+    configure(OP_SET_SEED, hash_seed ^ 28'h5a5_a5a5);
+    warm(keys);
+    set_table(base, 5'd12, hash_seed);
+    warm(keys);
+
+    // every configuration packet under traffic
+    driver.gap_percent = 30;
+    for (int count = 0; count < 900; count++) begin
+      if (random.chance(5)) begin
+        case (random.below(9))
+          0: send(OP_SET_BASE_LO, random.chance(70) ? base[27:0] : base[27:0] + 28'h1_0000,
+                  next_tag());
+          1: send(OP_SET_BASE_HI, {14'(random.next()), base[41:28]}, next_tag());
+          2: send(OP_SET_SIZE, {23'(random.next()), 5'(random.range(11, 13))}, next_tag());
+          3: send(OP_SET_SEED, random.chance(70) ? hash_seed : 28'(random.next()), next_tag());
+          4: send(OP_SET_CHAIN_LIMIT, 28'(random.next()), next_tag());
+          5: send(OP_INVALIDATE_ALL, 28'(random.next()), next_tag());
+          6: send(OP_FENCE, 28'(random.next()), next_tag());
+          7: send(OP_SET_SIZE, 28'(random.next()), next_tag());
+          default: send(4'(random.range(9, 15)), 28'(random.next()), next_tag());
+        endcase
+      end else begin
+        lookup(keys[random.below(keys.size())]);
+      end
+      if (count % 8 == 0)
+        step(random.range(0, 12));
+    end
+    wait_quiet();
+    driver.gap_percent = 0;
+    set_table(base, 5'd12, hash_seed);
+    configure(OP_SET_CHAIN_LIMIT, 28'd4);
+
+    // opcodes 9 to 15 are answered at once, while a miss is still out
+    host.set_latency(300, 300);
+    key = keys[5];
+    send(OP_INVALIDATE_KEY, key, next_tag());
+    lookup(key);
+    tag = tag_counter;
+    step(12);
+    for (int op = 9; op < 16; op++)
+      send(4'(op), 28'(random.next()), next_tag());
+    while (board.by_status[ST_BAD_OP] == 0 || driver.empty() == 0 || bad_ops_open())
+      step();
+    if (!board.is_open(tag))
+      report_error("opcodes 9 to 15 waited for an earlier miss, as in a drain");
+    wait_quiet();
+    host.set_latency(20, 60);
+
+    // one tag on several open packets at once
+    tag = next_tag();
+    key = keys[9];
+    send(OP_INVALIDATE_KEY, keys[11], next_tag());
+    send(OP_LOOKUP, keys[10], tag);
+    send(OP_LOOKUP, key, tag);
+    send(OP_LOOKUP, keys[11], tag);
+    send(OP_LOOKUP, key_at(bucket_index(model.config_state, key), 14), tag);
+    send(OP_INVALIDATE_KEY, keys[12], tag);
+    send(12, 28'(random.next()), tag);
+    send(OP_FENCE, 28'(random.next()), tag);
+    send(OP_LOOKUP, keys[10], tag);
+    wait_quiet();
+
+    // a base near the top of the address space wraps past zero
+    set_table(42'h3ff_ffff_ff80, 5'd8, 28'(random.next()));
+    keys = {};
+    fill_random_buckets(96, 256, keys);
+    reads_start = wrapped_reads();
+    warm(keys);
+    warm(keys);
+    if (wrapped_reads() == reads_start)
+      report_error("no read went past the top of the address space to low addresses");
+  endtask
+
+  function automatic longint wrapped_reads();
+    longint total;
+    total = 0;
+    foreach (host.reads_of[address])
+      if (address < 42'h80)
+        total += host.reads_of[address];
+    return total;
+  endfunction
+
+  function automatic bit bad_ops_open();
+    foreach (board.open[index])
+      if (board.open[index].packet.op >= 9)
+        return 1;
+    return 0;
+  endfunction
+
+  // back-pressure on every channel and the head-of-line stall
+  task automatic test_backpressure();
+    bit [27:0] pool[$];
+    bit [27:0] crowded[$];
+    bit [27:0] bystanders[$];
+    int waiting;
+
+    set_table(42'h0_7890_0000, 5'd13, 28'(random.next()));
+    host.set_latency(20, 80);
+    fill_random_buckets(300, 8192, pool);
+    for (int count = 0; count < 150; count++)
+      lookup(pool[count]);
+    wait_quiet();
+
+    // random response and read-address back-pressure
+    driver.rsp_ready_percent = 40;
+    driver.arready_percent = 50;
+    repeat (800)
+      lookup(pool[random.below(pool.size())]);
+    wait_quiet();
+
+    // the response port held low for long
+    driver.rsp_ready_percent = 100;
+    driver.arready_percent = 100;
+    driver.clear_statistics();
+    repeat (400)
+      lookup(pool[random.below(pool.size())]);
+    step(50);
+    driver.rsp_hold = 1;
+    step(600);
+    if (driver.stall_run == 0)
+      report_error("the port kept taking packets with lk_rsp_ready held low for 600 cycles");
+    driver.rsp_hold = 0;
+    wait_quiet();
+
+    // back-to-back packets into a full bank, packets for another bank behind
+    for (int set = 0; set < 40; set++)
+      fill_chain(index_of(5, set, 0), 1, crowded);
+    for (int set = 0; set < 20; set++)
+      fill_chain(index_of(2, set, 0), 1, bystanders);
+    warm(crowded);
+    warm(bystanders);
+    for (int variant = 0; variant < 2; variant++) begin
+      driver.clear_statistics();
+      if (variant == 0)
+        driver.rsp_hold = 1;
+      else
+        driver.rsp_ready_percent = 25;
+      for (int round = 0; round < 2; round++)
+        foreach (crowded[position])
+          lookup(crowded[position]);
+      foreach (bystanders[position])
+        lookup(bystanders[position]);
+      for (int count = 0; count < 2000 && driver.stall_run < 40; count++)
+        step();
+      waiting = 0;
+      foreach (driver.queue[position])
+        if (bank_of(driver.queue[position].key) != 5)
+          waiting++;
+      $display("head-of-line stall: %0d cycles so far, %0d packets waiting, %0d of them for other banks",
+               driver.stall_run, driver.queue.size(), waiting);
+      if (variant == 0 && (driver.stall_run < 40 || waiting == 0))
+        report_error("no head-of-line stall with a full bank and packets for others behind it");
+      driver.rsp_hold = 0;
+      driver.rsp_ready_percent = 100;
+      wait_quiet();
+    end
+
+    // packets withdrawn while the port is not ready, and slow read addresses
+    driver.withdraw_percent = 30;
+    driver.rsp_ready_percent = 50;
+    driver.arready_percent = 20;
+    repeat (400)
+      lookup(pool[random.below(pool.size())]);
+    wait_quiet();
+    driver.withdraw_percent = 0;
+    driver.rsp_ready_percent = 100;
+    driver.arready_percent = 100;
+  endtask
+
+  // reset in mid-traffic, at the minimum length and longer
+  task automatic test_reset();
+    bit [27:0] pool[$];
+    bit [27:0] reset_keys[$];
+    bit [27:0] key;
+    bit [41:0] base;
+    bit [27:0] hash_seed;
+    int length;
+    int unsigned reads_start;
+
+    // entries under the reset configuration, key 0 at address 0
+    for (int count = 0; count < 20; count++) begin
+      key = count == 0 ? 28'h0 : 28'(random.next());
+      void'(add_entry(key, new_frame(), 8'(random.next())));
+      reset_keys.push_back(key);
+    end
+    commit_table();
+    base = 42'h0_89a0_0000;
+    hash_seed = 28'(random.next());
+
+    for (int round = 0; round < 6; round++) begin
+      set_table(base, 5'd12, hash_seed);
+      if (round == 0)
+        fill_random_buckets(200, 4096, pool);
+      host.set_latency(30, 120);
+      driver.rsp_ready_percent = round % 3 == 1 ? 50 : 100;
+      driver.arready_percent = round % 3 == 2 ? 50 : 100;
+      for (int count = 0; count < 300; count++) begin
+        if (count == 150 && round >= 3)
+          send(round == 3 ? OP_FENCE : OP_SET_CHAIN_LIMIT, 28'd3, next_tag());
+        lookup(pool[random.below(pool.size())]);
+      end
+      step(random.range(60, 300));
+      if (round == 4) begin
+        driver.rsp_hold = 1;
+        driver.arready_percent = 0;
+        step(30);
+      end
+
+      junk_in_reset = 1;
+      length = round % 2 == 0 ? RESET_CYCLES : RESET_CYCLES + random.range(1, 40);
+      if (round == 2)
+        reset_when_offered = 1;
+      else
+        reset_left = length;
+      while (!low_edge)
+        step();
+      driver.rsp_hold = 0;
+      driver.arready_percent = 100;
+      if (round == 0) begin
+        driver.queue = {};
+        lookup(28'h0);
+      end
+      wait_reset_done();
+      junk_in_reset = 0;
+
+      // the first packet after reset sees the reset configuration
+      if (round == 0) begin
+        reads_start = host.count(42'h0);
+        wait_quiet();
+        expect_reads("key 0 in the first cycle after reset", 42'h0, reads_start, 1);
+        if (!host.last_id.exists(42'h0) || host.last_id[42'h0][7:5] != 3'd0)
+          report_error("the read of key 0 after reset did not come from bank 0");
+      end
+      wait_quiet();
+      foreach (reset_keys[position])
+        lookup(reset_keys[position]);
+      wait_quiet();
+    end
+    if (dropped_at_reset == 0)
+      report_error("no packet was taken at a reset edge");
+    $display("%0d packets taken at a reset edge, %0d reads abandoned", dropped_at_reset,
+             abandoned_reads);
+  endtask
+
+  function automatic void shake_knobs();
+    int pick;
+    pick = random.below(6);
+    driver.rsp_ready_percent = pick < 2 ? 100 : pick < 4 ? 70 : pick < 5 ? 40 : 15;
+    pick = random.below(4);
+    driver.arready_percent = pick < 2 ? 100 : pick < 3 ? 60 : 25;
+    driver.withdraw_percent = random.chance(30) ? 20 : 0;
+    pick = random.below(3);
+    driver.gap_percent = pick == 0 ? 0 : pick == 1 ? 30 : 70;
+    pick = random.below(3);
+    if (pick == 0)
+      host.set_latency(2, 12);
+    else if (pick == 1)
+      host.set_latency(10, 60);
+    else
+      host.set_latency(60, 300);
+    pick = random.below(3);
+    host.order = pick == 0 ? ORDER_OLDEST : pick == 1 ? ORDER_RANDOM : ORDER_NEWEST;
+  endfunction
+
+  // One change of host memory, followed by an invalidation of every
+  // primary bucket whose chain went through the changed bucket.
+  function automatic void random_update(ref bit [27:0] pool[$]);
+    bit [27:0] key;
+    bit [41:0] address;
+    bit [41:0] failing[$];
+    ctx_address_q path;
+    ctx_bucket_t bucket;
+    key = pool[random.below(pool.size())];
+    void'(model.current(key));
+    path = model.path_of[key];
+    case (random.below(6))
+      0: begin
+        if (model.current(key).status == ST_HIT)
+          set_frame(key, new_frame());
+      end
+      1: remove_entry(key);
+      2: begin
+        if (model.current(key).status != ST_HIT)
+          void'(add_entry(key, new_frame(), 8'(random.next())));
+      end
+      3: set_error(path[random.below(path.size())], 2'd2 + 2'(random.below(2)));
+      4: begin
+        foreach (model.memory.resp[failing_address])
+          failing.push_back(failing_address);
+        foreach (failing[position])
+          set_error(failing[position], 2'd0);
+      end
+      default: begin
+        if (path.size() >= 2) begin
+          address = path[random.below(path.size() - 1)];
+          bucket = bucket_at(address);
+          bucket.link.valid = 1'b0;
+          store(address, bucket);
+        end
+      end
+    endcase
+    invalidate_stale();
+  endfunction
+
+  // mixed random traffic with configuration, invalidations, memory
+  // changes and back-pressure
+  task automatic test_random();
+    bit [27:0] pool[$];
+    bit [27:0] hot[$];
+    bit [27:0] key;
+    bit [23:0] index;
+    bit [41:0] base;
+    bit [27:0] hash_seed;
+    bit [4:0] size;
+    int roll;
+    int entries;
+    int updates;
+
+    base = 42'(random.next()) & 42'h0ff_ffff_f000;
+    hash_seed = 28'(random.next());
+    size = 5'(random.range(10, 12));
+    set_table(base, size, hash_seed);
+
+    // chains of several lengths, with absent keys on them
+    for (int count = 0; count < 48; count++) begin
+      index = 24'(random.below(1 << size));
+      entries = random.range(0, 15);
+      for (int serial = 1; serial <= entries; serial++) begin
+        key = key_at(index, serial);
+        void'(add_entry(key, new_frame(), 8'(random.next())));
+        pool.push_back(key);
+      end
+      pool.push_back(key_at(index, 20));
+    end
+    for (int count = 0; count < 40; count++) begin
+      key = 28'(random.next());
+      model.track(key);
+      pool.push_back(key);
+    end
+    for (int count = 0; count < 12; count++)
+      hot.push_back(pool[random.below(pool.size())]);
+    commit_table();
+    updates = 0;
+
+    for (int count = 0; count < 2500; count++) begin
+      while (driver.queue.size() > 2)
+        step();
+      if (count % 250 == 0)
+        shake_knobs();
+      roll = random.below(1000);
+      if (roll < 60) begin
+        if (!invalidations_open() && !drain_open()) begin
+          random_update(pool);
+          updates++;
+        end
+      end else if (roll < 80) begin
+        send(OP_INVALIDATE_KEY, pool[random.below(pool.size())], 10'(random.next()));
+      end else if (roll < 86) begin
+        send(OP_FENCE, 28'(random.next()), 10'(random.next()));
+      end else if (roll < 89) begin
+        send(OP_INVALIDATE_ALL, 28'(random.next()), 10'(random.next()));
+      end else if (roll < 94) begin
+        send(OP_SET_CHAIN_LIMIT, 28'(random.next()), 10'(random.next()));
+      end else if (roll < 97) begin
+        case (random.below(3))
+          0: send(OP_SET_SEED, model.config_state.seed, 10'(random.next()));
+          1: send(OP_SET_BASE_LO, model.config_state.base[27:0], 10'(random.next()));
+          default: send(OP_SET_SIZE, {23'(random.next()), model.config_state.size}, 10'(random.next()));
+        endcase
+      end else if (roll < 99) begin
+        send(4'(random.range(9, 15)), 28'(random.next()), 10'(random.next()));
+      end else if (roll < 100) begin
+        send(OP_SET_SIZE, {23'(random.next()), random.chance(50) ? size : size + 5'd1},
+             10'(random.next()));
+      end else begin
+        key = random.chance(30) ? hot[random.below(hot.size())] : pool[random.below(pool.size())];
+        model.track(key);
+        send(OP_LOOKUP, key, 10'(random.next()));
+      end
+      if (random.chance(1) && !driver.rsp_hold) begin
+        hold_until = cycle + random.range(20, 150);
+        driver.rsp_hold = 1;
+      end
+    end
+    wait_quiet();
+    $display("%0d changes of host memory", updates);
   endtask
