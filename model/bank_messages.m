@@ -6,10 +6,10 @@ const
   TAGS: 3;
   WALK_COUNT: 2;
   OWN_WAITERS: 1;
-  KEYED_WAITERS: 1;
+  KEYED_WAITERS: 2;
   MISS_QUEUE: 2;
   REQUEST_FIFO: 2;
-  RESPONSE_PATH: 2;
+  RESPONSE_PATH: 1;
   CHAIN_LIMIT: 1;
   LAST_VERSION: 2;
   HOST_CHANGES: 1;
@@ -80,6 +80,7 @@ type
 
   BusRead: record
     state: BusState;
+    changes: 0..HOST_CHANGES;
   end;
 
   QueuedMiss: record
@@ -90,6 +91,7 @@ type
 
 var
   memory: array [Address] of Bucket;
+  previous: array [Address] of Bucket;
   current: array [Key] of Version;
   floor: array [Key] of Version;
   host_changes: 0..HOST_CHANGES;
@@ -213,11 +215,6 @@ begin
   return n;
 end;
 
-function free_walk_exists(): boolean;
-begin
-  return exists w: WalkId do !walk[w].busy endexists;
-end;
-
 -- miss decision, rules 1 to 5
 procedure miss(k: Key; t: TagId; overflow: boolean; link: Address);
 var s: SetIndex; b: BucketTag; done: boolean;
@@ -225,7 +222,7 @@ begin
   s := set_of(primary(k));
   b := tag_of(primary(k));
   done := false;
-  cover "case 1, a lookup meets a closed walk of its key"
+  cover "S1, a lookup meets a closed walk of its key"
     exists w: WalkId do walk[w].busy & walk[w].key = k & !open_walk(w) endexists;
 
   for w: WalkId do
@@ -250,6 +247,7 @@ begin
             walk[w].keyed[walk[w].keyed_count].key := k;
             walk[w].keyed[walk[w].keyed_count].tag := t;
             walk[w].keyed_count := walk[w].keyed_count + 1;
+            cover "S2, a walk holds two other-key waiters" walk[w].keyed_count = KEYED_WAITERS;
           else
             enqueue_miss(k, t);
           endif;
@@ -267,7 +265,7 @@ begin
       if overflow then
         start_walk(w, k, t, link, 1, false);
       else
-        cover "case 2, a set held with a keyed waiter while another bucket of the set is walked"
+        cover "S2, a set held with a keyed waiter while another bucket of the set is walked"
           exists v: WalkId do walk[v].busy & walk[v].holds_set & walk[v].keyed_count > 0
                               & set_of(primary(walk[v].key)) = s endexists;
         start_walk(w, k, t, primary(k),
@@ -289,7 +287,7 @@ begin
   b := tag_of(primary(k));
 
   if request[t].op = INVALIDATE_KEY then
-    cover "case 4, a miss of key 0, whose entry is behind a link, is queued across an invalidation of its bucket"
+    cover "S4, a miss of key 0, whose entry is behind a link, is queued across an invalidation of its bucket"
       k <= 1 & exists i: 0..MISS_QUEUE-1 do i < queue_count & queue[i].key = 0 endexists;
     valid[s] := false;
     undefine cached_tag[s];
@@ -297,7 +295,7 @@ begin
     for w: WalkId do
       if walk[w].busy & primary(walk[w].key) = primary(k) then
         if walk[w].read = FINISHED & walk[w].own_count > 0 then
-          cover "case 1, invalidation restarts a finished walk that still owes responses" true;
+          cover "S1, invalidation restarts a finished walk that still owes responses" true;
           walk[w].address := primary(walk[w].key);
           walk[w].count := 0;
           walk[w].read := NEEDS_READ;
@@ -316,7 +314,7 @@ begin
 
   if valid[s] & cached_tag[s] = b then
     m := match_slot(cached[s], k);
-    cover "case 3, key 0 passes an empty slot whose key field is 0"
+    cover "S3, key 0 passes an empty slot whose key field is 0"
       k = 0 & m = SLOTS & exists i: SlotIndex do !cached[s].slot[i].valid & cached[s].slot[i].key = 0 endexists;
     if cached[s].poisoned then
       respond(t, HIT, 0, true);
@@ -375,6 +373,7 @@ begin
     memory[P2].slot[0].key := KEYS - 1;
   endif;
 
+  undefine previous;
   for k: Key do current[k] := 0; floor[k] := 0; endfor;
   host_changes := 0;
   read_errors := 0;
@@ -531,23 +530,29 @@ ruleset w: WalkId do
   begin
     walk[w].read := READ_OUTSTANDING;
     bus[w].state := BUS_REQUESTED;
+    bus[w].changes := host_changes;
   end;
 endruleset;
 
--- host returns the bucket as it is now, or an error, and the fill reaches the walker
-ruleset w: WalkId; failed: boolean do
+-- The host returns the bucket, or an error. A read issued before a host change may return the
+-- bucket as it was before that change.
+ruleset w: WalkId; failed: boolean; early: boolean do
   rule "fill"
     bus[w].state = BUS_REQUESTED & (!failed | read_errors < READ_ERRORS)
+    & (!early | (!failed & bus[w].changes < host_changes))
   ==>
   var m: 0..SLOTS; beat: Bucket; s: SetIndex;
   begin
     assert walk[w].busy & walk[w].read = READ_OUTSTANDING "fill for a walk that has no read outstanding";
     if failed then
       read_errors := read_errors + 1;
+    elsif early then
+      beat := previous[walk[w].address];
     else
       beat := memory[walk[w].address];
     endif;
     bus[w].state := BUS_IDLE;
+    undefine bus[w].changes;
     s := set_of(primary(walk[w].key));
 
     if walk[w].marked then
@@ -561,7 +566,7 @@ ruleset w: WalkId; failed: boolean do
 
     walk[w].read := FINISHED;
     if failed then
-      cover "case 5, read error on a walk with keyed waiters" walk[w].keyed_count > 0;
+      cover "S5, read error on a walk with keyed waiters" walk[w].keyed_count > 0;
       walk[w].status := BUS_ERROR;
       walk[w].frame := 0;
       walk[w].poisoned := false;
@@ -572,7 +577,7 @@ ruleset w: WalkId; failed: boolean do
       return;
     endif;
 
-    cover "case 6, a restarted walk that gave up its set skips the install"
+    cover "S6, a restarted walk that gave up its set skips the install"
       walk[w].count = 0 & walk[w].installing & !walk[w].holds_set;
     if walk[w].count = 0 & walk[w].installing & walk[w].holds_set then
       assert forall v: WalkId do
@@ -634,24 +639,11 @@ ruleset k: Key do
     & exists a: Address do match_slot(memory[a], k) < SLOTS endexists
   ==>
   begin
+    previous := memory;
     current[k] := current[k] + 1;
     for a: Address do
       if match_slot(memory[a], k) < SLOTS then
         memory[a].slot[match_slot(memory[a], k)].frame := current[k];
-      endif;
-    endfor;
-    host_changes := host_changes + 1;
-  end;
-
-  rule "host deletes entry"
-    !closing & host_changes < HOST_CHANGES & current[k] < LAST_VERSION & !free_pending
-    & exists a: Address do match_slot(memory[a], k) < SLOTS endexists
-  ==>
-  begin
-    current[k] := current[k] + 1;
-    for a: Address do
-      if match_slot(memory[a], k) < SLOTS then
-        empty_slot(memory[a].slot[match_slot(memory[a], k)]);
       endif;
     endfor;
     host_changes := host_changes + 1;
@@ -664,6 +656,7 @@ rule "host moves key 0 and unlinks the overflow bucket"
   & memory[P0].link_valid & !memory[P0].slot[0].valid & match_slot(memory[OVERFLOW], 0) < SLOTS
 ==>
 begin
+  previous := memory;
   current[0] := current[0] + 1;
   empty_slot(memory[OVERFLOW].slot[match_slot(memory[OVERFLOW], 0)]);
   memory[P0].slot[0].valid := true;

@@ -6,7 +6,7 @@ const
   TAGS: 3;
   WALK_COUNT: 2;
   OWN_WAITERS: 1;
-  KEYED_WAITERS: 1;
+  KEYED_WAITERS: 2;
   MISS_QUEUE: 2;
   REQUEST_FIFO: 2;
   RESPONSE_PATH: 3;
@@ -86,6 +86,7 @@ type
   Bus: record
     requested: boolean;
     address: Address;
+    changes: 0..HOST_CHANGES;
   end;
 
   Fill: record
@@ -102,6 +103,7 @@ type
 
 var
   memory: array [Address] of Bucket;
+  previous: array [Address] of Bucket;
   current: array [Key] of Version;
   floor: array [Key] of Version;
   host_changes: 0..HOST_CHANGES;
@@ -239,6 +241,7 @@ begin
             walk[w].keyed[walk[w].keyed_count].key := k;
             walk[w].keyed[walk[w].keyed_count].tag := t;
             walk[w].keyed_count := walk[w].keyed_count + 1;
+            cover "S2, a walk holds two other-key waiters" walk[w].keyed_count = KEYED_WAITERS;
           else
             enqueue_miss(t);
           endif;
@@ -284,6 +287,7 @@ begin
   memory[P1].slot[0].valid := true;
   memory[P1].slot[0].key := 2;
 
+  undefine previous;
   for k: Key do current[k] := 0; floor[k] := 0; endfor;
   host_changes := 0;
   read_errors := 0;
@@ -310,6 +314,7 @@ begin
   for w: WalkId do
     bus[w].requested := false;
     undefine bus[w].address;
+    undefine bus[w].changes;
     undefine walk[w];
     walk[w].busy := false;
   endfor;
@@ -317,12 +322,13 @@ begin
   undefine queue;
 end;
 
--- host changes an entry in place; the front end sends the INVALIDATE_KEY later
+-- host changes an entry in place, and the front end sends the INVALIDATE_KEY later
 ruleset k: Key do
   rule "host changes entry"
     !closing & host_changes < HOST_CHANGES & current[k] < LAST_VERSION
   ==>
   begin
+    previous := memory;
     current[k] := current[k] + 1;
     for a: Address do
       if match_slot(memory[a], k) < SLOTS then
@@ -333,13 +339,17 @@ ruleset k: Key do
   end;
 endruleset;
 
--- one clock cycle; arrival 0 is none, then lookups of each key, then invalidations of each key
-ruleset arrival: 0..2*KEYS; returned: 0..2*WALK_COUNT; drained: boolean do
+-- One clock cycle. Arrival 0 is none, then come lookups of each key, then invalidations of each key.
+-- Return 0 is none, then come a walk's bucket as it is now, the bucket as it was before the last
+-- host change (for a read issued before it), and an error.
+ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
   rule "cycle"
     (arrival = 0 | (!closing & fifo_count < REQUEST_FIFO & exists t: TagId do request[t].state = IDLE endexists))
     & (returned = 0
        | (returned <= WALK_COUNT & bus[returned - 1].requested)
-       | (returned > WALK_COUNT & bus[returned - WALK_COUNT - 1].requested & read_errors < READ_ERRORS))
+       | (returned > WALK_COUNT & returned <= 2*WALK_COUNT & bus[returned - WALK_COUNT - 1].requested
+          & bus[returned - WALK_COUNT - 1].changes < host_changes)
+       | (returned > 2*WALK_COUNT & bus[returned - 2*WALK_COUNT - 1].requested & read_errors < READ_ERRORS))
     & (!drained | response_count > 0)
   ==>
   var
@@ -396,7 +406,7 @@ ruleset arrival: 0..2*KEYS; returned: 0..2*WALK_COUNT; drained: boolean do
         endif;
       else
         b := fill.beat;
-        cover "case 6, a restarted walk that gave up its set skips the install"
+        cover "S6, a restarted walk that gave up its set skips the install"
           old[f].count = 0 & old[f].installing & !old[f].holds_set;
         if old[f].count = 0 & old[f].installing & old[f].holds_set then
           assert forall v: WalkId do
@@ -456,7 +466,7 @@ ruleset arrival: 0..2*KEYS; returned: 0..2*WALK_COUNT; drained: boolean do
         for w: WalkId do
           if mark[w] then
             if old[w].read = FINISHED & old[w].own_count > 0 then
-              cover "case 1, invalidation restarts a finished walk that still owes responses" true;
+              cover "S1, invalidation restarts a finished walk that still owes responses" true;
               restart(w);
             elsif old[w].read != FINISHED & !(fill.valid & fill.walk = w) then
               walk[w].marked := true;
@@ -572,6 +582,7 @@ ruleset arrival: 0..2*KEYS; returned: 0..2*WALK_COUNT; drained: boolean do
         walk[w].read := READ_OUTSTANDING;
         bus[w].requested := true;
         bus[w].address := old[w].address;
+        bus[w].changes := host_changes;
       endif;
     endfor;
 
@@ -583,8 +594,12 @@ ruleset arrival: 0..2*KEYS; returned: 0..2*WALK_COUNT; drained: boolean do
         f := returned - 1;
         fill.failed := false;
         fill.beat := memory[bus[f].address];
-      else
+      elsif returned <= 2*WALK_COUNT then
         f := returned - WALK_COUNT - 1;
+        fill.failed := false;
+        fill.beat := previous[bus[f].address];
+      else
+        f := returned - 2*WALK_COUNT - 1;
         fill.failed := true;
         read_errors := read_errors + 1;
       endif;
@@ -592,6 +607,7 @@ ruleset arrival: 0..2*KEYS; returned: 0..2*WALK_COUNT; drained: boolean do
       fill.walk := f;
       bus[f].requested := false;
       undefine bus[f].address;
+      undefine bus[f].changes;
     endif;
 
     -- response register drains towards the top
