@@ -1,4 +1,4 @@
-# ctx_bank from RTL through placement and timing repair
+# ctx_bank from RTL through routing, GDS, hand-off views and sign-off
 
 BANK_OUT := $(BUILD)/bank
 BANK_LOGS := $(BANK_OUT)/logs
@@ -74,7 +74,91 @@ $(BANK_OUT)/6_detail_place.def: $(BANK_OUT)/5_repair_design.def flow/ctx_bank/de
 $(BANK_OUT)/7_repair_timing.def: $(BANK_OUT)/6_detail_place.def flow/ctx_bank/repair_timing.tcl $(BANK_LAYOUT_COMMON)
 	$(call bank_stage,repair_timing,$<)
 
+# clock tree and the repair behind it
+# From here on the fast corner is loaded beside the slow one, for hold.
+bank_fast_libs = $(subst _SS_,_FF_,$(call bank_cell_libs,$(BANK_LAYOUT_VT))) $(BANK_SRAM_LIBS)
+BANK_TREE_STAGES := 8_cts 9_repair_cts 10_global_route 11_detail_route 12_final
+$(foreach stage,$(BANK_TREE_STAGES),$(BANK_OUT)/$(stage).def): export FAST_LIB_FILES := $(bank_fast_libs)
+
+$(BANK_OUT)/8_cts.def: $(BANK_OUT)/7_repair_timing.def flow/ctx_bank/cts.tcl $(BANK_LAYOUT_COMMON)
+	$(call bank_stage,cts,$<)
+
+$(BANK_OUT)/9_repair_cts.def: $(BANK_OUT)/8_cts.def flow/ctx_bank/repair_cts.tcl flow/ctx_bank/timing.tcl $(BANK_LAYOUT_COMMON)
+	$(call bank_stage,repair_cts,$<)
+
+# routing
+# The routed stages pass on the database beside the DEF, because only the
+# database keeps the routing guides and the router's own data.
+$(BANK_OUT)/10_global_route.def: $(BANK_OUT)/9_repair_cts.def flow/ctx_bank/global_route.tcl flow/ctx_bank/timing.tcl $(BANK_LAYOUT_COMMON)
+	$(call bank_stage,global_route,$<)
+
+# $(call bank_db_stage,SCRIPT,INPUT_DATABASE)
+define bank_db_stage
+	@mkdir -p $(BANK_LOGS)
+	set -o pipefail; DB_IN=$(2) DEF_IN= DEF_OUT=$@ NETLIST_OUT=$(@:.def=.v) \
+	$(LAYOUT) flow/ctx_bank/$(1).tcl 2>&1 | tee $(BANK_LOGS)/$(1).log
+endef
+
+$(BANK_OUT)/11_detail_route.def: $(BANK_OUT)/10_global_route.def flow/ctx_bank/detail_route.tcl $(BANK_LAYOUT_COMMON)
+	$(call bank_db_stage,detail_route,$(<:.def=.odb))
+
+$(BANK_OUT)/12_final.def: $(BANK_OUT)/11_detail_route.def flow/ctx_bank/fill.tcl $(BANK_LAYOUT_COMMON)
+	$(call bank_db_stage,fill,$(<:.def=.odb))
+
+BANK_FINAL := $(BANK_OUT)/12_final
+
+# GDS, with the kit's cell layouts merged in and the SRAMs as empty cells
+$(BANK_OUT)/ctx_bank.gds: $(BANK_FINAL).def flow/common/stream_gds.py
+	set -o pipefail; klayout -zz -r flow/common/stream_gds.py -rd def=$< -rd out=$@ \
+	  -rd lyt=$(BANK_ASAP7)/KLayout/asap7.lyt -rd lefs="$(BANK_LEFS)" \
+	  -rd cells="$(foreach vt,R L SL,$(BANK_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd empty='fakeram.*' 2>&1 | tee $(BANK_LOGS)/gds.log
+
+# routed timing in each mode, and the port table in the functional one
+$(BANK_OUT)/reports/func.rpt: BANK_PORT_REPORT = PORT_REPORT=$(BANK_OUT)/reports/ports.rpt
+$(BANK_OUT)/reports/%.rpt: $(BANK_FINAL).def flow/ctx_bank/report.tcl flow/ctx_bank/timing.tcl $(BANK_LAYOUT_COMMON)
+	@mkdir -p $(@D) $(BANK_LOGS)
+	set -o pipefail; DB_IN=$(BANK_FINAL).odb DEF_IN= MODE=$* SDC_FILE=constraints/ctx_bank/$*.sdc \
+	  FAST_LIB_FILES="$(bank_fast_libs)" $(BANK_PORT_REPORT) \
+	  $(LAYOUT) flow/ctx_bank/report.tcl 2>&1 | tee $(BANK_LOGS)/report_$*.log > $@
+
+# hand-off views
+# Each timing view is written in a session that loads its own corner alone,
+# so that no view takes another corner's clock-to-output.
+BANK_VIEWS := $(BANK_OUT)/views
+bank_corner_slow = SS
+bank_corner_typical = TT
+bank_corner_fast = FF
+
+$(BANK_VIEWS)/ctx_bank_%.lib: $(BANK_FINAL).def flow/ctx_bank/views.tcl flow/ctx_bank/timing.tcl $(BANK_LAYOUT_COMMON)
+	@mkdir -p $(@D) $(BANK_LOGS)
+	set -o pipefail; DB_IN=$(BANK_FINAL).odb DEF_IN= FAST_LIB_FILES= \
+	  LIB_FILES="$(subst _SS_,_$(bank_corner_$*)_,$(call bank_cell_libs,$(BANK_LAYOUT_VT))) $(BANK_SRAM_LIBS)" \
+	  LIB_NAME=ctx_bank_$* LIB_OUT=$@ SPEF_OUT=$(@D)/ctx_bank_$*.spef \
+	  $(if $(filter slow,$*),SDC_OUT=$(@D)/ctx_bank.sdc) \
+	  $(LAYOUT) flow/ctx_bank/views.tcl 2>&1 | tee $(BANK_LOGS)/views_$*.log
+
+$(BANK_VIEWS)/ctx_bank.lef: $(BANK_FINAL).def flow/ctx_bank/views.tcl
+	@mkdir -p $(@D) $(BANK_LOGS)
+	set -o pipefail; DB_IN=$(BANK_FINAL).odb LEF_OUT=$@ \
+	  $(LAYOUT) flow/ctx_bank/views.tcl 2>&1 | tee $(BANK_LOGS)/views_lef.log
+
+$(BANK_VIEWS)/ctx_bank.gds: $(BANK_OUT)/ctx_bank.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_VIEWS)/ctx_bank.v: $(BANK_FINAL).def
+	@mkdir -p $(@D)
+	cp $(BANK_FINAL).v $@
+
+BANK_VIEW_FILES := $(foreach view,ctx_bank.lef ctx_bank.gds ctx_bank.v \
+	ctx_bank_slow.lib ctx_bank_typical.lib ctx_bank_fast.lib,$(BANK_VIEWS)/$(view))
+
 $(BANK_OUT)/ctx_bank.png: $(BANK_OUT)/7_repair_timing.def flow/common/picture.tcl
+	DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 $(PICTURE) flow/common/picture.tcl
+	convert $@ -colors 8 -strip $(@:.png=_small.png)
+
+$(BANK_OUT)/ctx_bank_routed.png: $(BANK_FINAL).def flow/common/picture.tcl
 	DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 $(PICTURE) flow/common/picture.tcl
 	convert $@ -colors 8 -strip $(@:.png=_small.png)
 
@@ -113,11 +197,22 @@ $(BANK_OUT)/equiv.ok: $(BANK_OUT)/4_place.def $(BANK_RTL)
 bank-early: $(BANK_OUT)/4_place.def
 	signoff run -j 8 signoff/ctx_bank.toml --early $(BANK_OUT)/4_place.def --out $(BANK_OUT)/early
 
+# the whole sign-off run of the routed bank
+bank-signoff: $(BANK_OUT)/ctx_bank.gds
+	signoff run -j 8 signoff/ctx_bank.toml --out $(BANK_OUT)/signoff
+
 .PHONY: bank-synth bank-floorplan bank-place bank-repair bank-check bank-check-defects bank-equiv bank-early bank-ci
+.PHONY: bank-cts bank-route bank-final bank-gds bank-report bank-views bank-signoff
 bank-synth: $(BANK_OUT)/synth/ctx_bank.v
 bank-floorplan: $(BANK_OUT)/2_pdn.def
 bank-place: $(BANK_OUT)/4_place.def $(BANK_OUT)/check_floorplan.ok
 bank-repair: $(BANK_OUT)/7_repair_timing.def $(BANK_OUT)/check_legal.ok $(BANK_OUT)/ctx_bank.png
+bank-cts: $(BANK_OUT)/9_repair_cts.def
+bank-route: $(BANK_OUT)/11_detail_route.def
+bank-final: $(BANK_FINAL).def $(BANK_OUT)/ctx_bank_routed.png
+bank-gds: $(BANK_OUT)/ctx_bank.gds
+bank-report: $(BANK_OUT)/reports/func.rpt $(BANK_OUT)/reports/shift.rpt
+bank-views: $(BANK_VIEW_FILES)
 bank-check: $(BANK_OUT)/check_floorplan.ok
 bank-equiv: $(BANK_OUT)/equiv.ok
 bank-ci: bank-place bank-check-defects bank-equiv bank-early

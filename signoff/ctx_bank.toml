@@ -5,7 +5,8 @@ design = "designs/ctx_bank.json"
 
 [files]
 synth = "build/bank/synth/ctx_bank.v"
-def = "build/bank/7_repair_timing.def"
+def = "build/bank/12_final.def"
+gds = "build/bank/ctx_bank.gds"
 
 # The bank's first port budget: 600 ps outside the bank for the top's
 # register and the spine, to be revised once from flat slack.

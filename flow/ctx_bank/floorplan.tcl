@@ -23,6 +23,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # pairs whose pin edges face each other across a channel that holds the pair's
 # slot comparators. Mirrored SRAMs (MY) have their pins on the east side.
 # Bottom edges sit on a multiple of 48 nm so that the SRAM pins meet M4 tracks.
+# SRAMs placed back to back keep a gap, because their M4 obstructions reach
+# the edge and the router counts two abutting ones as a spacing fault.
 set sram_y [expr {ceil($core_y0 / 0.048) * 0.048}]
 set data_srams [lsort [lmap cell [get_cells -filter "ref_name == fakeram_256x128" *] {get_full_name $cell}]]
 set tag_srams [lmap cell [get_cells -filter "ref_name == fakeram7_256x32" *] {get_full_name $cell}]
@@ -37,7 +39,7 @@ foreach name $data_srams orientation {MY R0 MY R0} {
     if {$orientation eq "MY"} {
         set x [snap [expr {$x + $width + $sram_channel}] $site_width]
     } else {
-        set x [snap [expr {$x + $width + $site_width / 2}] $site_width]
+        set x [snap [expr {$x + $width + $sram_gap}] $site_width]
     }
 }
 

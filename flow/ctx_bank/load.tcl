@@ -5,13 +5,29 @@ source flow/ctx_bank/settings.tcl
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# The stages from the clock tree on load the fast corner beside the slow one,
+# so that hold is repaired where it binds.
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
-if {$::env(DEF_IN) ne ""} {
+# Routed stages pass the database on, since a DEF keeps no routing guides.
+if {[info exists ::env(DB_IN)] && $::env(DB_IN) ne ""} {
+    read_db $::env(DB_IN)
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+} elseif {$::env(DEF_IN) ne ""} {
     read_def $::env(DEF_IN)
-    set_routing_layers -signal $signal_layers -clock $signal_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
 } else {
     read_verilog $::env(NETLIST)
     link_design ctx_bank
@@ -23,6 +39,7 @@ source flow/common/strict_sdc.tcl
 read_sdc_strict $::env(SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Supply pins are joined again before each stage writes, since the stages add cells.

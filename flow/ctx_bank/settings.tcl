@@ -7,6 +7,7 @@ set core_width 171.72
 set core_height 114.48
 set core_margin 1.08
 set sram_channel 20.0
+set sram_gap 0.216
 set sram_halo 2.0
 set tap_distance 25
 set min_row_width 14.0
@@ -21,3 +22,33 @@ set place_density 0.60
 # scan
 set scan_enable scan_en
 set scan_max_length 500
+
+# clock tree
+# Clock wires are estimated with M5's resistance, which the router gives them,
+# rather than the platform's mean of 51 ohm/um.
+set clock_layers M4-M6
+set clock_wire_layer M5
+# The tree is built of SLVT buffers. In RVT it took six levels and 275 ps of
+# insertion at SS, against the specification's 200 ps, and in SLVT 185 ps.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 25
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 15
+
+# global route
+# The congestion map is horizontal: M2, M4 and M6 at the mouth of the second
+# SRAM channel and in the band above it, where the fill beat runs west to the
+# SRAMs. The horizontal layers keep more in hand than the vertical ones, and
+# M2 most, as its tracks also reach the cells' pins.
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15}
+
+# detailed route
+set route_threads 8
+
+# fill
+# Each threshold flavour has its own fillers, and a gap takes those of its
+# neighbours' implant.
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
