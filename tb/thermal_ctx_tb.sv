@@ -111,8 +111,8 @@ module thermal_ctx_tb;
   logic [55:0] ar_fields;
 
   function automatic void fail_now(string text);
-    report_error(text);
     board.report_open();
+    report_error(text);
     $display("BENCH FAIL");
     $finish;
   endfunction
