@@ -692,6 +692,32 @@
       wait_quiet();
     end
 
+    // a lookup right behind an INVALIDATE_KEY misses, and so does a
+    // lookup of another bucket cached in the same set
+    for (int round = 0; round < 4; round++) begin
+      keys = {};
+      other = {};
+      set = random.below(256);
+      fill_chain(index_of(round, set, 0), 1, keys);
+      fill_chain(index_of(round, set, 1), 1, other);
+      warm(keys);
+      address = address_of(keys[0]);
+      reads_start = {host.count(address)};
+      send(OP_INVALIDATE_KEY, keys[0], next_tag());
+      lookup(keys[0]);
+      wait_quiet();
+      expect_reads("lookup in the cycle after INVALIDATE_KEY", address, reads_start[0], 1);
+      warm(other);
+      address = address_of(other[0]);
+      reads_start = {host.count(address)};
+      send(OP_INVALIDATE_KEY, keys[0], next_tag());
+      wait_quiet();
+      lookup(other[0]);
+      wait_quiet();
+      expect_reads("lookup of a bucket dropped by an INVALIDATE_KEY of its set", address,
+                   reads_start[0], 1);
+    end
+
     // the entry changes while its read is out, around the time it returns
     for (int offset = -6; offset <= 6; offset++) begin
       keys = {};
