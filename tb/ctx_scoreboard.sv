@@ -27,6 +27,7 @@ package ctx_scoreboard_pkg;
     longint last_latency = 0;
     ctx_packet_t last_packet;
     ctx_result_t last_result;
+    ctx_result_t result_of[bit [9:0]];
 
     function new(ctx_model shared_model);
       model = shared_model;
@@ -138,6 +139,7 @@ package ctx_scoreboard_pkg;
         open.delete(found);
         last_packet = record.packet;
         last_result = result;
+        result_of[tag] = result;
         last_latency = offered - record.accept;
         if (record.packet.op == OP_INVALIDATE_KEY)
           model.invalidate_done(record.accept, now);

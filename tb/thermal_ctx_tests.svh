@@ -675,6 +675,8 @@
     ctx_bucket_t bucket;
     int unsigned reads_start[$];
     int set;
+    bit [9:0] first_tag;
+    bit [51:0] frame;
 
     set_table(42'h0_5670_0000, 5'd13, 28'(random.next()));
     host.set_latency(20, 40);
@@ -790,15 +792,18 @@
       invalidate_stale();
       wait_quiet();
       host.latency_of[address] = 40;
+      reads_start = {host.count(address)};
       driver.rsp_hold = 1;
       lookup(keys[0]);
+      first_tag = tag_counter;
       if (variant == 1)
         lookup(keys[1]);
       foreach (hot[position])
         lookup(hot[position]);
       wait_read(address);
       step(60);
-      set_frame(keys[0], new_frame());
+      frame = new_frame();
+      set_frame(keys[0], frame);
       invalidate_stale();
       step(30);
       driver.rsp_hold = 0;
@@ -806,6 +811,9 @@
       lookup(keys[0]);
       lookup(keys[0]);
       wait_quiet();
+      $display("walk held behind a full response path, variant %0d: %s frame, %0d reads of its bucket",
+               variant, board.result_of[first_tag].frame == frame ? "new" : "old",
+               host.count(address) - reads_start[0]);
       host.latency_of.delete(address);
     end
 
