@@ -1,0 +1,86 @@
+# The project's own checks of the specification's targets, on both levels'
+# latest databases
+
+CHECKS_OUT := $(BUILD)/checks
+CHECKS_THREADS := 4
+$(CHECKS_OUT)/% checks-%: LAYOUT_THREADS := $(CHECKS_THREADS)
+
+# latest database of each level
+# The top is checked on its newest stage until it has a final one.
+CHECKS_BANK_ODB := $(BANK_FINAL).odb
+CHECKS_BANK_NETLIST := $(BANK_OUT)/views/ctx_bank.v
+CHECKS_TOP_STAGES := 4_place 7_repair_timing 8_cts 9_repair_cts 10_global_route 11_detail_route 12_final
+CHECKS_TOP_STAGE ?= $(lastword $(foreach stage,$(CHECKS_TOP_STAGES),$(if $(wildcard $(TOP_OUT)/$(stage).def),$(stage))))
+CHECKS_TOP_DEF := $(TOP_OUT)/$(CHECKS_TOP_STAGE).def
+CHECKS_TOP_NETLIST := $(TOP_OUT)/$(CHECKS_TOP_STAGE).v
+
+# sign-off runs of each level
+CHECKS_BANK_SIGNOFF ?= $(BANK_OUT)/signoff
+CHECKS_TOP_SIGNOFF ?= $(TOP_OUT)/signoff
+
+# libraries by corner
+checks_corner_SS = slow
+checks_corner_TT = typical
+checks_corner_FF = fast
+checks_cell_libs = $(subst _SS_,_$(1)_,$(call bank_cell_libs,$(BANK_LAYOUT_VT)))
+CHECKS_TOP_LEFS := $(TOP_CELL_LEFS) $(BANK_OUT)/views/ctx_bank.lef
+
+.PHONY: checks checks-flat checks-ir checks-slvt checks-power checks-clock-slew checks-scan checks-reset-x checks-selftest
+
+checks:
+	@status=0; for check in flat ir slvt power clock-slew scan reset-x; do \
+	  $(MAKE) --no-print-directory checks-$$check || status=1; \
+	done; exit $$status
+
+# flat timing of both levels
+# The top's own parasitics come from one session on its newest database, and
+# each mode and corner is then timed in a session of its own.
+CHECKS_FLAT := $(CHECKS_OUT)/flat
+checks-flat:
+	@mkdir -p $(CHECKS_FLAT)
+	rm -f $(CHECKS_FLAT)/*.log $(CHECKS_FLAT)/*.csv
+	set -o pipefail; LEF_FILES="$(CHECKS_TOP_LEFS)" PLATFORM_DIR=$(BANK_ASAP7) \
+	  LIB_FILES="$(call checks_cell_libs,SS) $(BANK_OUT)/views/ctx_bank_slow.lib" \
+	  LAYOUT_IN=$(CHECKS_TOP_DEF) SPEF_OUT=$(CHECKS_FLAT)/top.spef NETLIST_OUT=$(CHECKS_FLAT)/top.v \
+	  timeout 900 $(LAYOUT) scripts/checks/top_spef.tcl > $(CHECKS_FLAT)/top_spef.log 2>&1 || \
+	  { tail -5 $(CHECKS_FLAT)/top_spef.log; exit 1; }
+	for mode in func shift; do for corner in SS FF; do \
+	  LEF_FILES="$(BANK_LEFS)" LIB_FILES="$$(echo $(call checks_cell_libs,SS) | sed "s/_SS_/_$${corner}_/g") $(BANK_SRAM_LIBS)" \
+	  TOP_NETLIST=$(CHECKS_FLAT)/top.v BANK_NETLIST=$(CHECKS_BANK_NETLIST) TOP_SPEF=$(CHECKS_FLAT)/top.spef \
+	  BANK_SPEF=$(BANK_OUT)/views/ctx_bank_$$(case $$corner in SS) echo slow;; FF) echo fast;; esac).spef \
+	  SDC_FILE=constraints/thermal_ctx/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	  SLACK_OUT=$(CHECKS_FLAT)/$${mode}_$${corner}.csv \
+	  timeout 900 $(LAYOUT) scripts/checks/flat_timing.tcl > $(CHECKS_FLAT)/$${mode}_$${corner}.log 2>&1 || \
+	  { tail -5 $(CHECKS_FLAT)/$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	python3 scripts/checks/flat_summary.py $(CHECKS_FLAT)
+
+# static IR drop of both levels added per rail
+checks-ir:
+	python3 scripts/checks/ir_drop_sum.py $(CHECKS_BANK_SIGNOFF)/report.json $(CHECKS_TOP_SIGNOFF)/report.json
+
+# SLVT share at each level
+checks-slvt:
+	python3 scripts/checks/slvt_share.py bank $(CHECKS_BANK_NETLIST) top $(CHECKS_TOP_NETLIST)
+
+# slew at every pin of each level's clock tree, each corner and mode
+# Without a clock-path limit in the SDC, the sign-off limit of 60 ps at the
+# typical corner applies.
+CHECKS_SLEW := $(CHECKS_OUT)/clock_slew
+CHECKS_SLEW_LIMIT_PS := 60
+checks-clock-slew:
+	@mkdir -p $(CHECKS_SLEW)
+	rm -f $(CHECKS_SLEW)/*.log $(CHECKS_SLEW)/*.csv
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  LEF_FILES="$(BANK_LEFS)" LIB_FILES="$$(echo $(call checks_cell_libs,SS) | sed "s/_SS_/_$${corner}_/g") $(BANK_SRAM_LIBS)" \
+	  LAYOUT_IN=$(CHECKS_BANK_ODB) SPEF=$(BANK_OUT)/views/ctx_bank_$$(case $$corner in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac).spef \
+	  SDC_FILE=constraints/ctx_bank/$$mode.sdc PLATFORM_DIR=$(BANK_ASAP7) CLOCK_PORT=clk \
+	  CORNER=$$corner MODE=$$mode DEFAULT_LIMIT_PS=$(CHECKS_SLEW_LIMIT_PS) SLEW_OUT=$(CHECKS_SLEW)/bank_$${mode}_$${corner}.csv \
+	  timeout 600 $(LAYOUT) scripts/checks/clock_slew.tcl > $(CHECKS_SLEW)/bank_$${mode}_$${corner}.log 2>&1; \
+	  LEF_FILES="$(CHECKS_TOP_LEFS)" \
+	  LIB_FILES="$$(echo $(call checks_cell_libs,SS) | sed "s/_SS_/_$${corner}_/g") $(BANK_OUT)/views/ctx_bank_$$(case $$corner in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac).lib" \
+	  LAYOUT_IN=$(CHECKS_TOP_DEF) SPEF= SDC_FILE=constraints/thermal_ctx/$$mode.sdc PLATFORM_DIR=$(BANK_ASAP7) CLOCK_PORT=clk \
+	  CORNER=$$corner MODE=$$mode DEFAULT_LIMIT_PS=$(CHECKS_SLEW_LIMIT_PS) SLEW_OUT=$(CHECKS_SLEW)/top_$${mode}_$${corner}.csv \
+	  timeout 900 $(LAYOUT) scripts/checks/clock_slew.tcl > $(CHECKS_SLEW)/top_$${mode}_$${corner}.log 2>&1; \
+	done; done; true
+	@sh scripts/checks/verdicts.sh clock_slew 12 $(CHECKS_SLEW)/*.log
