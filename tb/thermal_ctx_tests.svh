@@ -833,6 +833,7 @@
     foreach (busy[position])
       lookup(busy[position]);
     step(30);
+    reads_start = {host.count(overflow)};
     lookup(keys[4]);
     step(20);
     bucket = bucket_at(primary);
@@ -840,6 +841,8 @@
     store(primary, bucket);
     invalidate_stale();
     wait_invalidations();
+    if (host.count(overflow) != reads_start[0])
+      $display("the overflow lookup read its bucket before the invalidation, so it never waited in the miss queue");
     bucket = bucket_at(overflow);
     bucket.slot[0] = entry(keys[4], 52'hd_ead0_0000_0bad, 8'hff);
     store(overflow, bucket);
