@@ -13,8 +13,18 @@
     "rtl/ctx_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "thermal_ctx_tb",
     "files": [
@@ -24,19 +34,49 @@
       "rtl/ctx_axi.sv",
       "rtl/thermal_ctx.sv",
       "model/ctx_ref_pkg.sv",
+      "tb/ctx_driver.sv",
+      "tb/ctx_host.sv",
+      "tb/ctx_scoreboard.sv",
       "tb/thermal_ctx_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.u_bank0",
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=chains",
+      "+test=errors",
+      "+test=merge",
+      "+test=invalidate",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ctx_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank.mk", "sdc": ["constraints/ctx_bank/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank.mk",
+    "sdc": [
+      "constraints/ctx_bank/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

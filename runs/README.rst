@@ -17,14 +17,19 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_place_3``  work tree  placement    -126.4*   -6,210*   +22.5     9          --     --
 ``thermal_ctx_place_4``  8ebd9b9    placement    +24.5     0         +28.0     791        --     5,030
 ``thermal_ctx_place_5``  840adf7    placement    +19.3     0         +28.4     18         --     5,020
+``ctx_bank_route_1``     840adf7    routing      +49.9     0         +10.9     760        2      --
+``ctx_bank_route_2``     840adf7    sign-off     +48.2     0         +9.9      1,027      0      10,684
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
 placement, and at the top the area of its own cells without the banks. The
 top's runs 1 to 3 timed the bank by a budget model (marked \*), and the
-top's overflow is that of global routing. No run has reached detailed
-routing, so no DRC count is given.
+top's overflow is that of global routing. The bank's routed runs give hold
+at FF on extracted wires, their overflow as the tracks over the adjusted
+capacity of global routing (none was over the real capacity), and the
+router's violation count as DRC.
 
 Records: ``ctx_bank_synth_1.rst`` (first synthesis and the bank's size) and
 ``ctx_bank_place.rst`` (both placements), ``thermal_ctx_place.rst`` (the
-top's unit placement and its first placement with views of the placed bank).
+top's unit placement and its first placement with views of the placed bank),
+``ctx_bank_route.rst`` (the bank's clock tree, routing and sign-off).

@@ -4,9 +4,15 @@
 source flow/ctx_bank/load.tcl
 source flow/ctx_bank/timing.tcl
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-read_sdc_with_tree
 set mode $::env(MODE)
+set spef [file dirname $::env(DB_IN)]/reports/$mode.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# The report holds scan_en as sign-off does, where the layout stages left it free.
+set ::flow_scan_free 0
+read_sdc_with_tree
 puts "mode $mode"
 report_stage_timing
 
