@@ -34,6 +34,9 @@
     "top": "thermal_ctx_tb",
     "files": [
       "model/ctx_ref_pkg.sv",
+      "tb/ctx_driver.sv",
+      "tb/ctx_host.sv",
+      "tb/ctx_scoreboard.sv",
       "tb/thermal_ctx_tb.sv"
     ],
     "inc": [
@@ -42,7 +45,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=chains",
+      "+test=errors",
+      "+test=merge",
+      "+test=invalidate",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

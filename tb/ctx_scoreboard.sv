@@ -140,7 +140,9 @@ package ctx_scoreboard_pkg;
         last_packet = record.packet;
         last_result = result;
         result_of[tag] = result;
-        last_latency = offered - record.accept;
+        // The request is presented in the cycle before its accepting edge, so
+        // the count includes that cycle as well as the response's own.
+        last_latency = offered - record.accept + 1;
         if (record.packet.op == OP_INVALIDATE_KEY)
           model.invalidate_done(record.accept, now);
         if (record.drain) begin
