@@ -84,3 +84,24 @@ checks-clock-slew:
 	  timeout 900 $(LAYOUT) scripts/checks/clock_slew.tcl > $(CHECKS_SLEW)/top_$${mode}_$${corner}.log 2>&1; \
 	done; done; true
 	@sh scripts/checks/verdicts.sh clock_slew 12 $(CHECKS_SLEW)/*.log
+
+# scan chains of both levels: traced in the final netlists, then shifted
+# The bank's chains are traced first, since the top's pass through them. The
+# simulation runs the top with every bank's netlist.
+CHECKS_SCAN := $(CHECKS_OUT)/scan
+CHECKS_SRAM_MODELS := $(BANK_ASAP7)/verilog/fakeram_256x128.v $(BANK_ASAP7)/verilog/fakeram7_256x32.v
+CHECKS_SIMULATE = SIMULATE="$(SIMULATE)" SIM_THREADS=$(CHECKS_THREADS) tools/simulate.sh
+checks-scan:
+	@mkdir -p $(CHECKS_SCAN)/bank $(CHECKS_SCAN)/top
+	scripts/checks/cell_models.sh $(CHECKS_SCAN)/cells.v $(call checks_cell_libs,TT)
+	python3 scripts/checks/scan_chains.py --netlist $(CHECKS_BANK_NETLIST) --top ctx_bank \
+	  --out $(CHECKS_SCAN)/bank/chains.json --bench $(CHECKS_SCAN)/bank
+	python3 scripts/checks/scan_chains.py --netlist $(CHECKS_TOP_NETLIST) --top thermal_ctx \
+	  --block ctx_bank=$(CHECKS_SCAN)/bank/chains.json --out $(CHECKS_SCAN)/top/chains.json --bench $(CHECKS_SCAN)/top
+	@for level in bank top; do \
+	  $(CHECKS_SIMULATE) scan_shift_tb $(CHECKS_SCAN)/$$level/run include=$(CURDIR)/$(CHECKS_SCAN)/$$level \
+	    $(CURDIR)/$(CHECKS_SCAN)/cells.v $(CHECKS_SRAM_MODELS) $(CURDIR)/$(CHECKS_BANK_NETLIST) \
+	    $$([ $$level = top ] && echo $(CURDIR)/$(CHECKS_TOP_NETLIST)) $(CURDIR)/scripts/checks/scan_shift_tb.sv \
+	    > $(CHECKS_SCAN)/$$level/sim.log 2>&1; \
+	done
+	@sh scripts/checks/verdicts.sh scan_shift 2 $(CHECKS_SCAN)/bank/sim.log $(CHECKS_SCAN)/top/sim.log

@@ -8,14 +8,15 @@ shift 2
 found=0
 failed=0
 for log in "$@"; do
-    line=$(grep -E "^(PASS|FAIL|MEASURED) $check " "$log" | tail -1)
+    name=$(basename "$(dirname "$log")")/$(basename "$log" .log)
+    line=$(grep -E "^(PASS|FAIL|MEASURED) $check[: ]" "$log" | tail -1)
     if [ -z "$line" ]; then
-        echo "$(basename "$log" .log): no result, the session failed:"
+        echo "$name: no result, the session failed:"
         tail -3 "$log"
         failed=$((failed + 1))
         continue
     fi
-    echo "$(basename "$log" .log): $line"
+    echo "$name: $line"
     found=$((found + 1))
     case $line in FAIL*) failed=$((failed + 1)) ;; esac
 done
