@@ -105,3 +105,22 @@ checks-scan:
 	    > $(CHECKS_SCAN)/$$level/sim.log 2>&1; \
 	done
 	@sh scripts/checks/verdicts.sh scan_shift 2 $(CHECKS_SCAN)/bank/sim.log $(CHECKS_SCAN)/top/sim.log
+
+# four-state reset run of the top's RTL with every bank idle
+# The kit's SRAM models OR a write into the old word, so the run takes copies
+# that overwrite it.
+CHECKS_RESET := $(CHECKS_OUT)/reset_x
+checks_rtl = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"))["files"]))' $(1))
+
+$(CHECKS_RESET)/models/%.v: $(BANK_ASAP7)/verilog/%.v
+	@mkdir -p $(@D)
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@ || { echo "cannot correct the write of $<"; rm $@; exit 1; }
+
+CHECKS_RESET_MODELS := $(CURDIR)/tests/models/ICGx1_ASAP7_75t_R.v \
+	$(CURDIR)/$(CHECKS_RESET)/models/fakeram_256x128.v $(CURDIR)/$(CHECKS_RESET)/models/fakeram7_256x32.v
+
+checks-reset-x: $(CHECKS_RESET)/models/fakeram_256x128.v $(CHECKS_RESET)/models/fakeram7_256x32.v
+	$(CHECKS_SIMULATE) reset_x_tb $(CHECKS_RESET)/run $(CHECKS_RESET_MODELS) $(call checks_rtl,$(CURDIR)) \
+	  $(CURDIR)/tests/reset_x/reset_x_tb.sv > $(CHECKS_RESET)/sim.log 2>&1; true
+	@sh scripts/checks/verdicts.sh reset_x 1 $(CHECKS_RESET)/sim.log
