@@ -7,6 +7,10 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT_THREADS ?= 8
 LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_init -exit
 
+# settings of the layout tool's own, which a level's stages source after
+# reading the design
+LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
+
 # layout pictures (the layout tool draws none)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
