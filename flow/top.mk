@@ -1,4 +1,4 @@
-# thermal_ctx, the top level, from synthesis of its own logic through placement
+# thermal_ctx, the top level, from synthesis of its own logic to GDS
 
 TOP_OUT := $(BUILD)/top
 TOP_LOGS := $(TOP_OUT)/logs
@@ -21,12 +21,25 @@ TOP_CELL_LEFS := $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # the bank as a macro
-# The bank's abstract and slow view come from its own flow. Until the bank has
-# written them, the top makes both from the bank's placed database.
-TOP_BANK_VIEWS := $(wildcard $(BANK_OUT)/views/ctx_bank.lef)
-TOP_BANK_LEF ?= $(if $(TOP_BANK_VIEWS),$(BANK_OUT)/views/ctx_bank.lef,$(TOP_OUT)/bank_views/ctx_bank.lef)
-TOP_BANK_LIB ?= $(if $(TOP_BANK_VIEWS),$(BANK_OUT)/views/ctx_bank_slow.lib,$(TOP_OUT)/bank_views/ctx_bank_slow.lib)
+# The bank's routed views come from its own flow. Until the bank has written
+# them, as in a checkout where only placement runs, the top makes an abstract
+# and timing views from the bank's placed database.
+TOP_BANK_ROUTED := $(wildcard $(BANK_OUT)/views/ctx_bank.lef)
+TOP_BANK_SOURCE := $(if $(TOP_BANK_ROUTED),$(BANK_OUT)/views,$(TOP_OUT)/bank_views)
+TOP_BANK := $(TOP_OUT)/bank
+TOP_BANK_LEF := $(TOP_BANK)/ctx_bank.lef
+TOP_BANK_LIB := $(TOP_BANK)/ctx_bank_slow.lib
+TOP_BANK_FAST_LIB := $(TOP_BANK)/ctx_bank_fast.lib
+TOP_BANK_GDS := $(TOP_BANK)/ctx_bank.gds
 TOP_LEFS := $(TOP_CELL_LEFS) $(TOP_BANK_LEF)
+
+# The top takes copies of the views that change only with their content, so
+# that the bank's flow can write the same views again without moving the top.
+TOP_BANK_VIEW_FILES := $(foreach view,ctx_bank.lef ctx_bank_slow.lib ctx_bank_typical.lib ctx_bank_fast.lib \
+	$(if $(TOP_BANK_ROUTED),ctx_bank.gds),$(TOP_BANK)/$(view))
+$(TOP_BANK)/%: $(TOP_BANK_SOURCE)/% top-bank-sync
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
 
 # cells barred from use, as in the bank
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
@@ -50,8 +63,6 @@ $(TOP_OUT)/bank_views/ctx_bank.lef: $(BANK_OUT)/7_repair_timing.def flow/thermal
 	set -o pipefail; LEF_FILES="$(BANK_LEFS)" DEF_IN=$< LEF_OUT=$@ \
 	$(LAYOUT) flow/thermal_ctx/bank_views.tcl 2>&1 | tee $(TOP_LOGS)/bank_views_lef.log
 
-TOP_BANK_VIEW_FILES := $(if $(TOP_BANK_VIEWS),,$(foreach view,ctx_bank.lef ctx_bank_slow.lib ctx_bank_typical.lib ctx_bank_fast.lib,$(TOP_OUT)/bank_views/$(view)))
-
 # synthesis of the top's own logic, with the bank as a black box
 $(TOP_OUT)/synth/thermal_ctx.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl
 	@mkdir -p $(TOP_OUT)/synth $(TOP_LOGS)
@@ -66,8 +77,9 @@ $(TOP_OUT)/synth/thermal_ctx.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl
 # again from the first stage whose script or input changed.
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_ASAP7) LEF_FILES="$(TOP_LEFS)" \
 	LIB_FILES="$(call top_cell_libs,$(TOP_LAYOUT_VT)) $(TOP_BANK_LIB)" \
-	SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_OUT)
-TOP_LAYOUT_COMMON := flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/strict_sdc.tcl \
+	SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_OUT) \
+	LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_SETTINGS)
+TOP_LAYOUT_COMMON := $(LAYOUT_TOOL_SETTINGS) flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/strict_sdc.tcl \
 	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
 
 # $(call top_stage,SCRIPT,INPUT_DEF,INPUT_NETLIST)
@@ -99,11 +111,59 @@ $(TOP_OUT)/6_detail_place.def: $(TOP_OUT)/5_repair_design.def flow/thermal_ctx/d
 $(TOP_OUT)/7_repair_timing.def: $(TOP_OUT)/6_detail_place.def flow/thermal_ctx/repair_timing.tcl $(TOP_LAYOUT_COMMON)
 	$(call top_stage,repair_timing,$<)
 
+# clock tree and the repair behind it
+# From here on the fast corner is loaded beside the slow one, for hold.
+top_fast_libs = $(subst _SS_,_FF_,$(call top_cell_libs,$(TOP_LAYOUT_VT))) $(TOP_BANK_FAST_LIB)
+TOP_TREE_STAGES := 8_cts 9_repair_cts 10_global_route 11_detail_route 12_final
+$(foreach stage,$(TOP_TREE_STAGES),$(TOP_OUT)/$(stage).def): export FAST_LIB_FILES := $(top_fast_libs)
+TOP_TREE_COMMON := $(TOP_LAYOUT_COMMON) flow/thermal_ctx/timing.tcl $(TOP_BANK_FAST_LIB)
+
+$(TOP_OUT)/8_cts.def: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/cts.tcl $(TOP_TREE_COMMON)
+	$(call top_stage,cts,$<)
+
+$(TOP_OUT)/9_repair_cts.def: $(TOP_OUT)/8_cts.def flow/thermal_ctx/repair_cts.tcl $(TOP_TREE_COMMON)
+	$(call top_stage,repair_cts,$<)
+
+# routing
+# The routed stages pass on the database beside the DEF, because only the
+# database keeps the routing guides and the router's own data.
+$(TOP_OUT)/10_global_route.def: $(TOP_OUT)/9_repair_cts.def flow/thermal_ctx/global_route.tcl $(TOP_TREE_COMMON)
+	$(call top_stage,global_route,$<)
+
+# $(call top_db_stage,SCRIPT,INPUT_DATABASE)
+define top_db_stage
+	@mkdir -p $(TOP_LOGS)
+	set -o pipefail; $(TOP_LAYOUT_ENV) DB_IN=$(2) DEF_OUT=$@ NETLIST_OUT=$(@:.def=.v) \
+	$(LAYOUT) flow/thermal_ctx/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(1).log
+endef
+
+$(TOP_OUT)/11_detail_route.def: $(TOP_OUT)/10_global_route.def flow/thermal_ctx/detail_route.tcl $(TOP_TREE_COMMON)
+	$(call top_db_stage,detail_route,$(<:.def=.odb))
+
+$(TOP_OUT)/12_final.def: $(TOP_OUT)/11_detail_route.def flow/thermal_ctx/fill.tcl $(TOP_TREE_COMMON)
+	$(call top_db_stage,fill,$(<:.def=.odb))
+
+TOP_FINAL := $(TOP_OUT)/12_final
+
+# GDS, with the kit's cell layouts and the bank's routed GDS merged in as
+# instances (the SRAMs inside the banks are empty cells in the bank's GDS)
+$(TOP_OUT)/thermal_ctx.gds: $(TOP_FINAL).def $(TOP_BANK_GDS) flow/thermal_ctx/stream_gds.py
+	set -o pipefail; klayout -zz -r flow/thermal_ctx/stream_gds.py -rd def=$< -rd out=$@ \
+	  -rd lyt=$(TOP_ASAP7)/KLayout/asap7.lyt -rd lefs="$(abspath $(TOP_LEFS))" \
+	  -rd cells="$(foreach vt,R L SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd banks="$(abspath $(TOP_BANK_GDS))" 2>&1 | tee $(TOP_LOGS)/gds.log
+
 # placed timing, the slack at every bank's ports, and the spine's congestion
-$(TOP_OUT)/reports/bank_ports.rpt: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/report.tcl $(TOP_LAYOUT_COMMON)
+$(TOP_OUT)/reports/bank_ports.rpt: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/report.tcl flow/thermal_ctx/bank_ports.tcl $(TOP_LAYOUT_COMMON)
 	@mkdir -p $(@D) $(TOP_LOGS)
 	set -o pipefail; $(TOP_LAYOUT_ENV) DEF_IN=$< REPORT_DIR=$(@D) \
 	$(LAYOUT) flow/thermal_ctx/report.tcl 2>&1 | tee $(TOP_LOGS)/report.log
+
+# routed timing, and the bank port table again on extracted wires
+$(TOP_OUT)/reports/routed.rpt: $(TOP_FINAL).def flow/thermal_ctx/report_routed.tcl flow/thermal_ctx/bank_ports.tcl $(TOP_TREE_COMMON)
+	@mkdir -p $(@D) $(TOP_LOGS)
+	set -o pipefail; $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(top_fast_libs)" DB_IN=$(TOP_FINAL).odb REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/thermal_ctx/report_routed.tcl 2>&1 | tee $(TOP_LOGS)/report_routed.log > $@
 
 $(TOP_OUT)/thermal_ctx.png: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/picture.tcl
 	LEF_FILES="$(TOP_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 \
@@ -120,15 +180,14 @@ $(TOP_OUT)/equiv.ok: $(TOP_OUT)/4_place.def $(TOP_RTL)
 
 # constraints and taps of the placed top, by the sign-off command
 top-early: $(TOP_OUT)/4_place.def $(TOP_BANK_VIEW_FILES)
-	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/4_place.def --out $(TOP_OUT)/early \
-	  $(if $(TOP_BANK_VIEWS),,-D bank_views=$(TOP_OUT)/bank_views)
+	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/4_place.def --out $(TOP_OUT)/early
 
 # the same on the synthesized netlist, for a run that does not place the top
 top-early-synth: $(TOP_OUT)/synth/thermal_ctx.v $(TOP_BANK_VIEW_FILES)
-	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/synth/thermal_ctx.v --out $(TOP_OUT)/early_synth \
-	  $(if $(TOP_BANK_VIEWS),,-D bank_views=$(TOP_OUT)/bank_views)
+	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/synth/thermal_ctx.v --out $(TOP_OUT)/early_synth
 
-.PHONY: top-equiv top-early-synth top-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
+.PHONY: top-cts top-route top-final top-gds top-routed-report
+.PHONY: top-bank-sync top-equiv top-early-synth top-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
 top-synth: $(TOP_OUT)/synth/thermal_ctx.v
 top-floorplan: $(TOP_OUT)/2_pdn.def
 top-place: $(TOP_OUT)/4_place.def
@@ -136,4 +195,9 @@ top-repair: $(TOP_OUT)/7_repair_timing.def $(TOP_OUT)/thermal_ctx.png
 top-report: $(TOP_OUT)/reports/bank_ports.rpt
 top-views: $(TOP_BANK_VIEW_FILES)
 top-equiv: $(TOP_OUT)/equiv.ok
+top-cts: $(TOP_OUT)/9_repair_cts.def
+top-route: $(TOP_OUT)/11_detail_route.def
+top-final: $(TOP_FINAL).def
+top-gds: $(TOP_OUT)/thermal_ctx.gds
+top-routed-report: $(TOP_OUT)/reports/routed.rpt
 top-ci: top-place top-equiv top-early

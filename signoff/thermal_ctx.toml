@@ -3,13 +3,15 @@
 include = "signoff/thermal_ctx.limits.toml"
 design = "design.json"
 
-# The bank's views come from its own flow, under build/bank/views.
+# The layout takes its own copies of the bank's views, which follow those that
+# the bank's flow writes.
 [vars]
-bank_views = "build/bank/views"
+bank_views = "build/top/bank"
 
 [files]
 synth = "build/top/synth/thermal_ctx.v"
-def = "build/top/7_repair_timing.def"
+def = "build/top/12_final.def"
+gds = "build/top/thermal_ctx.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,6 @@
 
 source flow/thermal_ctx/load.tcl
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -82,10 +80,6 @@ foreach orientation {R0 MX} {
 
 pdngen -failed_via_report $::env(RESULTS_DIR)/pdn_failed_vias.rpt
 
-# The platform leaves M8 and M9 without resistance, and the drop analysis
-# stops on that. These are the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $::env(RESULTS_DIR)/pdn_$net.rpt
 }

@@ -39,3 +39,21 @@ set place_density 0.60
 set scan_enable scan_en
 set scan_max_length 500
 set scan_planned_length 450
+
+# clock tree
+# Clock wires are estimated with M5's resistance, which the router gives
+# them, rather than the platform's mean of 51 ohm/um.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 25
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 15
+
+# global route
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

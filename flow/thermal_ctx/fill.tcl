@@ -1,0 +1,17 @@
+# thermal_ctx fill and the final database
+
+source flow/thermal_ctx/load.tcl
+
+# Plain fillers only, since decaps placed after routing can break spacing to
+# the wires above them.
+filler_placement $fill_cells
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The DEF is written before any extraction, which would drop the router's patches.
+write_db [file rootname $::env(DEF_OUT)].odb
+write_def $::env(DEF_OUT)
+write_verilog $::env(NETLIST_OUT)

@@ -1,0 +1,35 @@
+# thermal_ctx global route, repair on its wires, and antennas
+
+source flow/thermal_ctx/load.tcl
+source flow/thermal_ctx/timing.tcl
+
+estimate_parasitics -placement
+read_sdc_with_tree
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set report_dir [file dirname $::env(DEF_OUT)]/reports
+file mkdir $report_dir
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+
+repair_antennas
+check_antennas
+
+estimate_parasitics -global_routing
+report_stage_timing
+
+global_connect
+write_db [file rootname $::env(DEF_OUT)].odb
+write_def $::env(DEF_OUT)
+write_verilog $::env(NETLIST_OUT)

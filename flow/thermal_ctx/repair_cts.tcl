@@ -1,0 +1,19 @@
+# thermal_ctx timing repair behind the clock tree, at the slow and fast corners
+
+source flow/thermal_ctx/load.tcl
+source flow/thermal_ctx/timing.tcl
+
+estimate_parasitics -placement
+read_sdc_with_tree
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing
+
+global_connect
+write_def $::env(DEF_OUT)
+write_verilog $::env(NETLIST_OUT)
