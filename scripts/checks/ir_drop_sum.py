@@ -10,14 +10,15 @@ RAILS = ("VDD", "VSS")
 
 
 def drops(path):
+    """Drop per rail in percent, or the reason that there is none."""
     try:
         with open(path) as stream:
             report = json.load(stream)
     except (OSError, ValueError) as error:
-        sys.exit(f"FAIL ir_drop_sum: cannot read {path}: {error}")
+        return None, f"cannot read {path}: {error}"
     check = report.get("checks", {}).get("ir")
     if check is None:
-        sys.exit(f"FAIL ir_drop_sum: {path} has no ir check")
+        return None, f"{path} has no ir check"
     found = {}
     for item in check.get("items", []):
         match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
@@ -25,19 +26,25 @@ def drops(path):
             continue
         value = re.match(r"\s*([-+0-9.eE]+) %", item.get("text", ""))
         if not value:
-            sys.exit(f"FAIL ir_drop_sum: cannot parse '{item.get('text')}' of {item['name']} in {path}")
+            return None, f"cannot parse '{item.get('text')}' of {item['name']} in {path}"
         found[match.group(1)] = float(value.group(1))
     missing = [rail for rail in RAILS if rail not in found]
     if missing:
-        sys.exit(f"FAIL ir_drop_sum: {path} gives no drop for {', '.join(missing)}")
-    return found
+        return None, f"{path} gives no drop for {', '.join(missing)}"
+    return found, ""
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: ir_drop_sum.py BANK_REPORT TOP_REPORT")
-    bank = drops(sys.argv[1])
-    top = drops(sys.argv[2])
+    bank, bank_problem = drops(sys.argv[1])
+    top, top_problem = drops(sys.argv[2])
+    for level, found in (("bank", bank), ("top", top)):
+        if found:
+            print(f"{level}: " + ", ".join(f"{rail} {found[rail]:.3f}%" for rail in RAILS))
+    if bank_problem or top_problem:
+        print(f"FAIL ir_drop_sum: {bank_problem or top_problem}")
+        return 1
 
     print(f"{'rail':6} {'bank %':>8} {'top %':>8} {'sum %':>8}")
     worst = None
