@@ -14,6 +14,7 @@ const
   LAST_VERSION: 2;
   HOST_CHANGES: 1;
   READ_ERRORS: 1;
+  REPLAY_LIMIT: 6;
 
 type
   Key: 0..KEYS-1;
@@ -99,6 +100,7 @@ var
   free_pending: boolean;
   free_version: Version;
   closing: boolean;
+  replays: 0..REPLAY_LIMIT;
 
   request: array [TagId] of Request;
   fifo_count: 0..REQUEST_FIFO;
@@ -196,6 +198,26 @@ begin
   walk[w].own_count := 1;
   walk[w].own[0] := t;
   walk[w].keyed_count := 0;
+  replays := 0;
+end;
+
+-- a restarted walk that still holds its set waits for its new install before replaying keyed waiters
+procedure restart(w: WalkId);
+begin
+  walk[w].address := primary(walk[w].key);
+  walk[w].count := 0;
+  walk[w].read := NEEDS_READ;
+  walk[w].marked := false;
+  walk[w].installed := false;
+end;
+
+-- a replay that keeps coming back with no walk started is a livelock
+procedure count_replay();
+begin
+  if closing then
+    assert replays < REPLAY_LIMIT "a request is replayed again and again with no walk started";
+    replays := replays + 1;
+  endif;
 end;
 
 -- a walk takes tag-only joiners only while it still has own-key responses to send
@@ -215,7 +237,8 @@ begin
   return n;
 end;
 
--- miss decision, rules 1 to 5
+-- Miss decision, rules 1 to 5. Rule 2 takes a keyed waiter only until the holder's install, and a
+-- later miss of the held bucket starts a walk that does not install.
 procedure miss(k: Key; t: TagId; overflow: boolean; link: Address);
 var s: SetIndex; b: BucketTag; done: boolean;
 begin
@@ -242,7 +265,7 @@ begin
     for w: WalkId do
       if !done & walk[w].busy & walk[w].holds_set & set_of(primary(walk[w].key)) = s then
         done := true;
-        if tag_of(primary(walk[w].key)) = b then
+        if tag_of(primary(walk[w].key)) = b & !walk[w].installed then
           if walk[w].keyed_count < KEYED_WAITERS then
             walk[w].keyed[walk[w].keyed_count].key := k;
             walk[w].keyed[walk[w].keyed_count].tag := t;
@@ -268,6 +291,9 @@ begin
         cover "S2, a set held with a keyed waiter while another bucket of the set is walked"
           exists v: WalkId do walk[v].busy & walk[v].holds_set & walk[v].keyed_count > 0
                               & set_of(primary(walk[v].key)) = s endexists;
+        cover "a miss on a held set after the install starts a walk that does not install"
+          exists v: WalkId do walk[v].busy & walk[v].holds_set & walk[v].installed
+                              & primary(walk[v].key) = primary(k) endexists;
         start_walk(w, k, t, primary(k),
                    0, !(exists v: WalkId do walk[v].busy & walk[v].holds_set & set_of(primary(walk[v].key)) = s endexists));
       endif;
@@ -296,14 +322,14 @@ begin
       if walk[w].busy & primary(walk[w].key) = primary(k) then
         if walk[w].read = FINISHED & walk[w].own_count > 0 then
           cover "S1, invalidation restarts a finished walk that still owes responses" true;
-          walk[w].address := primary(walk[w].key);
-          walk[w].count := 0;
-          walk[w].read := NEEDS_READ;
-          walk[w].marked := false;
+          restart(w);
           undefine walk[w].status;
           undefine walk[w].frame;
           undefine walk[w].poisoned;
-        elsif walk[w].read != FINISHED then
+        elsif walk[w].read = NEEDS_READ then
+          cover "a mark restarts a walk before its read" walk[w].count > 0;
+          restart(w);
+        elsif walk[w].read = READ_OUTSTANDING then
           walk[w].marked := true;
         endif;
       endif;
@@ -380,6 +406,7 @@ begin
   free_pending := false;
   free_version := 0;
   closing := false;
+  replays := 0;
 
   for t: TagId do
     request[t].state := IDLE;
@@ -503,6 +530,7 @@ ruleset w: WalkId do
     release_if_done(w);
     queue_event();
     free_if_done(w);
+    count_replay();
     compare(t);
   end;
 endruleset;
@@ -519,6 +547,7 @@ begin
   endfor;
   queue_count := queue_count - 1;
   undefine queue[queue_count];
+  count_replay();
   compare(t);
 end;
 
@@ -557,10 +586,7 @@ ruleset w: WalkId; failed: boolean; early: boolean do
 
     if walk[w].marked then
       cover "a marked walk discards a link fill" walk[w].count > 0;
-      walk[w].marked := false;
-      walk[w].address := primary(walk[w].key);
-      walk[w].count := 0;
-      walk[w].read := NEEDS_READ;
+      restart(w);
       return;
     endif;
 
@@ -570,7 +596,7 @@ ruleset w: WalkId; failed: boolean; early: boolean do
       walk[w].status := BUS_ERROR;
       walk[w].frame := 0;
       walk[w].poisoned := false;
-      if walk[w].count = 0 & walk[w].installing then
+      if walk[w].count = 0 & walk[w].holds_set then
         walk[w].installed := true;
         release_if_done(w);
       endif;

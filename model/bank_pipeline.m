@@ -8,18 +8,20 @@ const
   OWN_WAITERS: 1;
   KEYED_WAITERS: 2;
   MISS_QUEUE: 2;
-  REQUEST_FIFO: 2;
+  REQUEST_FIFO: 1;
   RESPONSE_PATH: 3;
   CHAIN_LIMIT: 1;
   LAST_VERSION: 1;
   HOST_CHANGES: 1;
   READ_ERRORS: 0;
+  REPLAY_LIMIT: 6;
 
 type
   Key: 0..KEYS-1;
   SlotIndex: 0..SLOTS-1;
-  TagId: 0..TAGS-1;
+  TagId: scalarset(TAGS);
   WalkId: 0..WALK_COUNT-1;
+  WalkOrNone: 0..WALK_COUNT;
   BucketTag: 0..1;
   Version: 0..LAST_VERSION;
   LinkCount: 0..CHAIN_LIMIT;
@@ -29,7 +31,8 @@ type
 
   Status: enum { HIT, NOT_FOUND, CHAIN_LIMITED, BUS_ERROR, DONE };
   Opcode: enum { LOOKUP, INVALIDATE_KEY };
-  Source: enum { NEW, KEYED, QUEUED };
+  Outcome: enum { ANSWER, PRIMARY_MISS, OVERFLOW_MISS };
+  Lookup: enum { NOT_READ, TAG_MISS, FOUND, ABSENT, LINKED };
   RequestState: enum { IDLE, OUTSTANDING, ANSWERED };
   ReadState: enum { NEEDS_READ, READ_OUTSTANDING, FINISHED };
 
@@ -52,12 +55,24 @@ type
     version: Version;
   end;
 
+  -- Compare stage. The SRAM words read in the cycle before are kept as what they hold for the
+  -- request's key, which is all that the compare uses.
   Stage: record
     valid: boolean;
-    source: Source;
     tag: TagId;
-    tag_word: BucketTag;
-    data: Bucket;
+    looked: Lookup;
+    frame: Version;
+    link: Address;
+  end;
+
+  -- decision stage
+  Decision: record
+    valid: boolean;
+    tag: TagId;
+    outcome: Outcome;
+    status: Status;
+    frame: Version;
+    link: Address;
   end;
 
   KeyedWaiter: record
@@ -109,6 +124,7 @@ var
   host_changes: 0..HOST_CHANGES;
   read_errors: 0..READ_ERRORS;
   closing: boolean;
+  replays: 0..REPLAY_LIMIT;
 
   request: array [TagId] of Request;
   fifo_count: 0..REQUEST_FIFO;
@@ -117,10 +133,12 @@ var
   response: array [0..RESPONSE_PATH-1] of TagId;
 
   stage: Stage;
+  decision: Decision;
   set_valid: boolean;
   tag_word: BucketTag;
   data: Bucket;
   fill: Fill;
+  installed_walk: WalkOrNone;
   bus: array [WalkId] of Bus;
 
   walk: array [WalkId] of Walk;
@@ -145,19 +163,10 @@ begin
   return SLOTS;
 end;
 
+-- a walk takes tag-only joiners only while it still has own-key responses to send
 function open_walk(w: Walk): boolean;
 begin
   return w.busy & (w.read != FINISHED | w.own_count > 0);
-end;
-
-function keyed_total(): 0..WALK_COUNT*KEYED_WAITERS;
-var n: 0..WALK_COUNT*KEYED_WAITERS;
-begin
-  n := 0;
-  for w: WalkId do
-    if walk[w].busy then n := n + walk[w].keyed_count; endif;
-  endfor;
-  return n;
 end;
 
 -- response path
@@ -201,27 +210,32 @@ begin
   walk[w].own_count := 1;
   walk[w].own[0] := t;
   walk[w].keyed_count := 0;
+  replays := 0;
 end;
 
+-- a restarted walk that still holds its set waits for its new install before replaying keyed waiters
 procedure restart(w: WalkId);
 begin
   walk[w].marked := false;
   walk[w].address := primary(walk[w].key);
   walk[w].count := 0;
   walk[w].read := NEEDS_READ;
+  walk[w].installed := false;
   undefine walk[w].status;
   undefine walk[w].frame;
 end;
 
--- rules 1 to 5, deciding on the walk table as it was at the start of the cycle
-procedure miss(old: array [WalkId] of Walk; k: Key; t: TagId; overflow: boolean; link: Address);
+-- Rules 1 to 5, on the walk table as it was at the start of the cycle. Rule 2 takes a keyed waiter
+-- only before the holder's install, or in the cycle after it for a miss compared beside the install.
+procedure miss(old: array [WalkId] of Walk; recent: WalkOrNone; k: Key; t: TagId; overflow: boolean;
+               link: Address; beside_invalidation: boolean);
 var b: BucketTag; held: boolean;
 begin
   b := tag_of(primary(k));
 
   for w: WalkId do
     if open_walk(old[w]) & old[w].key = k then
-      if walk[w].own_count <= OWN_WAITERS then
+      if old[w].own_count <= OWN_WAITERS then
         walk[w].own[walk[w].own_count] := t;
         walk[w].own_count := walk[w].own_count + 1;
       else
@@ -232,31 +246,37 @@ begin
   endfor;
 
   held := false;
+  for w: WalkId do
+    if old[w].busy & old[w].holds_set then held := true; endif;
+  endfor;
+
   if !overflow then
     for w: WalkId do
-      if old[w].busy & old[w].holds_set then
-        held := true;
-        if tag_of(primary(old[w].key)) = b then
-          if walk[w].keyed_count < KEYED_WAITERS then
-            walk[w].keyed[walk[w].keyed_count].key := k;
-            walk[w].keyed[walk[w].keyed_count].tag := t;
-            walk[w].keyed_count := walk[w].keyed_count + 1;
-            cover "S2, a walk holds two other-key waiters" walk[w].keyed_count = KEYED_WAITERS;
-          else
-            enqueue_miss(t);
-          endif;
-          return;
+      if old[w].busy & old[w].holds_set & tag_of(primary(old[w].key)) = b
+         & (!old[w].installed | recent = w) then
+        cover "a keyed waiter compared in the cycle of the install joins in the cycle after" old[w].installed;
+        if old[w].keyed_count < KEYED_WAITERS then
+          walk[w].keyed[walk[w].keyed_count].key := k;
+          walk[w].keyed[walk[w].keyed_count].tag := t;
+          walk[w].keyed_count := walk[w].keyed_count + 1;
+          cover "S2, a walk holds two other-key waiters" walk[w].keyed_count = KEYED_WAITERS;
+        else
+          enqueue_miss(t);
         endif;
+        return;
       endif;
     endfor;
   endif;
 
   for w: WalkId do
     if !old[w].busy then
-      if overflow then
-        start_walk(w, k, t, link, 1, false);
-      else
+      if !overflow then
         start_walk(w, k, t, primary(k), 0, !held);
+      elsif beside_invalidation then
+        cover "an overflow miss beside an invalidation of its bucket starts at the primary bucket" true;
+        start_walk(w, k, t, primary(k), 0, false);
+      else
+        start_walk(w, k, t, link, 1, false);
       endif;
       return;
     endif;
@@ -292,6 +312,7 @@ begin
   host_changes := 0;
   read_errors := 0;
   closing := false;
+  replays := 0;
 
   for t: TagId do
     request[t].state := IDLE;
@@ -306,11 +327,14 @@ begin
 
   undefine stage;
   stage.valid := false;
+  undefine decision;
+  decision.valid := false;
   set_valid := false;
   undefine tag_word;
   undefine data;
   undefine fill;
   fill.valid := false;
+  installed_walk := WALK_COUNT;
   for w: WalkId do
     bus[w].requested := false;
     undefine bus[w].address;
@@ -339,12 +363,12 @@ ruleset k: Key do
   end;
 endruleset;
 
--- One clock cycle. Arrival 0 is none, then come lookups of each key, then invalidations of each key.
--- Return 0 is none, then come a walk's bucket as it is now, the bucket as it was before the last
--- host change (for a read issued before it), and an error.
-ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
+-- One clock cycle. Arrival 0 is none, then come lookups of each key, then invalidations of each key,
+-- each taking a free tag. Return 0 is none, then come a walk's bucket as it is now, the bucket as it
+-- was before the last host change (for a read issued before it), and an error.
+ruleset arrival: 0..2*KEYS; arriving: TagId; returned: 0..3*WALK_COUNT; drained: boolean do
   rule "cycle"
-    (arrival = 0 | (!closing & fifo_count < REQUEST_FIFO & exists t: TagId do request[t].state = IDLE endexists))
+    (arrival = 0 | (!closing & request[arriving].state = IDLE))
     & (returned = 0
        | (returned <= WALK_COUNT & bus[returned - 1].requested)
        | (returned > WALK_COUNT & returned <= 2*WALK_COUNT & bus[returned - WALK_COUNT - 1].requested
@@ -356,10 +380,17 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
     old: array [WalkId] of Walk;
     old_valid: boolean;
     old_queue_count: 0..MISS_QUEUE;
+    old_response_count: 0..RESPONSE_PATH;
     old_stage: Stage;
+    old_decision: Decision;
+    old_installed_walk: WalkOrNone;
+    in_flight: 0..2;
+    held_misses: 0..MISS_QUEUE+WALK_COUNT*KEYED_WAITERS;
     mark: array [WalkId] of boolean;
+    issue: WalkOrNone;
     clearing: boolean;
-    issued_keyed: array [WalkId] of boolean;
+    beside: boolean;
+    pipe_push: boolean;
     k: Key;
     t: TagId;
     m: 0..SLOTS;
@@ -368,17 +399,26 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
     sent: boolean;
     room: boolean;
     new_stage: Stage;
+    new_decision: Decision;
     port_busy: boolean;
     event: boolean;
-    found: boolean;
   begin
     event := false;
     for w: WalkId do old[w] := walk[w]; endfor;
     old_valid := set_valid;
     old_queue_count := queue_count;
+    old_response_count := response_count;
     old_stage := stage;
+    old_decision := decision;
+    old_installed_walk := installed_walk;
+    installed_walk := WALK_COUNT;
+    in_flight := (old_stage.valid ? 1 : 0) + (old_decision.valid ? 1 : 0);
+    held_misses := old_queue_count;
+    for w: WalkId do
+      if old[w].busy then held_misses := held_misses + old[w].keyed_count; endif;
+    endfor;
     clearing := false;
-    for w: WalkId do mark[w] := false; issued_keyed[w] := false; endfor;
+    for w: WalkId do mark[w] := false; endfor;
 
     -- marks from an INVALIDATE_KEY at the compare stage
     if old_stage.valid & request[old_stage.tag].op = INVALIDATE_KEY then
@@ -390,6 +430,12 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
       endfor;
     endif;
 
+    -- read request chosen from the walks that needed one at the start of the cycle
+    issue := WALK_COUNT;
+    for w: WalkId do
+      if issue = WALK_COUNT & old[w].busy & old[w].read = NEEDS_READ then issue := w; endif;
+    endfor;
+
     -- fill processing, one cycle after capture
     if fill.valid then
       f := fill.walk;
@@ -399,16 +445,18 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
         restart(f);
       elsif fill.failed then
         walk[f].read := FINISHED;
+        undefine walk[f].address;
+        undefine walk[f].count;
         walk[f].status := BUS_ERROR;
         walk[f].frame := 0;
-        if old[f].count = 0 & old[f].installing then
+        if old[f].count = 0 & old[f].holds_set then
           walk[f].installed := true;
         endif;
       else
         b := fill.beat;
         cover "S6, a restarted walk that gave up its set skips the install"
           old[f].count = 0 & old[f].installing & !old[f].holds_set;
-        if old[f].count = 0 & old[f].installing & old[f].holds_set then
+        if old[f].count = 0 & old[f].holds_set then
           assert forall v: WalkId do
             (v != f & old[v].busy) -> old[v].keyed_count = 0
           endforall "install over a bucket whose keyed waiters have not replayed";
@@ -417,9 +465,12 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
           cover "a valid clear and a valid set in one cycle" clearing;
           if !clearing then set_valid := true; endif;
           walk[f].installed := true;
+          installed_walk := f;
         endif;
         m := match_slot(b, old[f].key);
         walk[f].read := FINISHED;
+        undefine walk[f].address;
+        undefine walk[f].count;
         if m < SLOTS then
           walk[f].status := HIT;
           walk[f].frame := b.slot[m].frame;
@@ -437,74 +488,112 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
       endif;
     endif;
 
-    -- one walk outcome into the response path, ahead of this cycle's pipeline result
-    sent := false;
-    for w: WalkId do
-      if !sent & old[w].busy & old[w].read = FINISHED & old[w].own_count > 0
-         & response_count + (old_stage.valid ? 1 : 0) < RESPONSE_PATH then
-        sent := true;
-        assert !old[w].marked "outcome of a marked walk sent without a restart";
-        cover "a walk outcome and a DONE enter the path in one cycle"
-          old_stage.valid & request[old_stage.tag].op = INVALIDATE_KEY;
-        t := walk[w].own[0];
-        for i: 0..OWN_WAITERS-1 do
-          if i + 1 < walk[w].own_count then walk[w].own[i] := walk[w].own[i + 1]; endif;
-        endfor;
-        walk[w].own_count := walk[w].own_count - 1;
-        undefine walk[w].own[walk[w].own_count];
-        respond(t, old[w].status, old[w].frame);
-        event := true;
+    -- decision stage: answers go to the response path, misses to the walker
+    beside := false;
+    if clearing & old_decision.valid then
+      beside := primary(request[old_stage.tag].key) = primary(request[old_decision.tag].key);
+    endif;
+    pipe_push := false;
+    if old_decision.valid then
+      t := old_decision.tag;
+      if old_decision.outcome = ANSWER then
+        pipe_push := true;
+        respond(t, old_decision.status, old_decision.frame);
+      else
+        miss(old, old_installed_walk, request[t].key, t, old_decision.outcome = OVERFLOW_MISS,
+             old_decision.link, beside);
       endif;
-    endfor;
+    endif;
+
+    -- A walk outcome waits for a cycle without a pipeline result, and leaves one entry for the
+    -- request that may be taken beside it.
+    if !pipe_push & old_response_count + in_flight + 1 < RESPONSE_PATH then
+      sent := false;
+      for w: WalkId do
+        if !sent & old[w].busy & old[w].read = FINISHED & old[w].own_count > 0 then
+          sent := true;
+          assert !old[w].marked "outcome of a marked walk sent without a restart";
+          t := walk[w].own[0];
+          for i: 0..OWN_WAITERS-1 do
+            if i + 1 < walk[w].own_count then walk[w].own[i] := walk[w].own[i + 1]; endif;
+          endfor;
+          walk[w].own_count := walk[w].own_count - 1;
+          undefine walk[w].own[walk[w].own_count];
+          respond(t, old[w].status, old[w].frame);
+          event := true;
+        endif;
+      endfor;
+    elsif pipe_push then
+      cover "a walk outcome waits for a pipeline result"
+        exists w: WalkId do old[w].busy & old[w].read = FINISHED & old[w].own_count > 0 endexists;
+    endif;
 
     -- compare stage
+    undefine new_decision;
+    new_decision.valid := false;
     if old_stage.valid then
       t := old_stage.tag;
       k := request[t].key;
+      new_decision.valid := true;
+      new_decision.tag := t;
       if request[t].op = INVALIDATE_KEY then
         set_valid := false;
+        new_decision.outcome := ANSWER;
+        new_decision.status := DONE;
+        new_decision.frame := 0;
+        -- a walk that has not issued its read starts again in place
         for w: WalkId do
           if mark[w] then
-            if old[w].read = FINISHED & old[w].own_count > 0 then
+            if old[w].read = NEEDS_READ then
+              if issue = w then
+                walk[w].marked := true;
+              else
+                restart(w);
+              endif;
+            elsif old[w].read = READ_OUTSTANDING then
+              if !(fill.valid & fill.walk = w) then walk[w].marked := true; endif;
+            elsif walk[w].own_count > 0 then
               cover "S1, invalidation restarts a finished walk that still owes responses" true;
               restart(w);
-            elsif old[w].read != FINISHED & !(fill.valid & fill.walk = w) then
-              walk[w].marked := true;
             endif;
           endif;
         endfor;
-        respond(t, DONE, 0);
-      elsif !old_valid & !isundefined(old_stage.tag_word) then
+      elsif !old_valid & old_stage.looked != NOT_READ then
         cover "a lookup one cycle behind an invalidation sees the clear" true;
-        miss(old, k, t, false, P0);
-      elsif old_valid & !isundefined(old_stage.tag_word) & old_stage.tag_word = tag_of(primary(k)) then
-        m := match_slot(old_stage.data, k);
-        if m < SLOTS then
-          respond(t, HIT, old_stage.data.slot[m].frame);
-        elsif !old_stage.data.link_valid then
-          respond(t, NOT_FOUND, 0);
+        new_decision.outcome := PRIMARY_MISS;
+      elsif old_valid & old_stage.looked != NOT_READ & old_stage.looked != TAG_MISS then
+        if old_stage.looked = FOUND then
+          new_decision.outcome := ANSWER;
+          new_decision.status := HIT;
+          new_decision.frame := old_stage.frame;
+        elsif old_stage.looked = ABSENT then
+          new_decision.outcome := ANSWER;
+          new_decision.status := NOT_FOUND;
+          new_decision.frame := 0;
         elsif CHAIN_LIMIT = 0 then
-          respond(t, CHAIN_LIMITED, 0);
+          new_decision.outcome := ANSWER;
+          new_decision.status := CHAIN_LIMITED;
+          new_decision.frame := 0;
         else
-          miss(old, k, t, true, old_stage.data.link);
+          new_decision.outcome := OVERFLOW_MISS;
+          new_decision.link := old_stage.link;
         endif;
       else
-        miss(old, k, t, false, P0);
+        new_decision.outcome := PRIMARY_MISS;
       endif;
     endif;
+    decision := new_decision;
 
     -- SRAM port: fill install, then replay, then new request
     undefine new_stage;
     new_stage.valid := false;
     port_busy := fill.valid;
-    room := response_count < RESPONSE_PATH;
+    room := old_response_count + in_flight < RESPONSE_PATH;
     if !port_busy & room then
       for w: WalkId do
         if !port_busy & old[w].busy & old[w].installed & old[w].keyed_count > 0 then
           port_busy := true;
-          issued_keyed[w] := true;
           new_stage.valid := true;
-          new_stage.source := KEYED;
           new_stage.tag := walk[w].keyed[0].tag;
           for i: 0..KEYED_WAITERS-1 do
             if i + 1 < walk[w].keyed_count then walk[w].keyed[i] := walk[w].keyed[i + 1]; endif;
@@ -518,7 +607,6 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
     if !port_busy & room & old_queue_count > 0 & queue[0].retry then
       port_busy := true;
       new_stage.valid := true;
-      new_stage.source := QUEUED;
       new_stage.tag := queue[0].tag;
       for i: 0..MISS_QUEUE-1 do
         if i + 1 < queue_count then queue[i] := queue[i + 1]; endif;
@@ -526,11 +614,14 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
       queue_count := queue_count - 1;
       undefine queue[queue_count];
     endif;
-    if !port_busy & room & fifo_count > 0
-       & queue_count + keyed_total() < MISS_QUEUE then
+    -- a replay that keeps coming back with no walk started is a livelock
+    if new_stage.valid & closing then
+      assert replays < REPLAY_LIMIT "a request is replayed again and again with no walk started";
+      replays := replays + 1;
+    endif;
+    if !port_busy & room & fifo_count > 0 & held_misses + in_flight < MISS_QUEUE then
       port_busy := true;
       new_stage.valid := true;
-      new_stage.source := NEW;
       new_stage.tag := fifo[0];
       for i: 0..REQUEST_FIFO-1 do
         if i + 1 < fifo_count then fifo[i] := fifo[i + 1]; endif;
@@ -538,10 +629,22 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
       fifo_count := fifo_count - 1;
       undefine fifo[fifo_count];
     endif;
-    -- the SRAM words are kept only while the valid bit is set, which is all that a later compare can use
-    if new_stage.valid & old_valid then
-      new_stage.tag_word := tag_word;
-      new_stage.data := data;
+    -- the SRAM words mean something only while the valid bit is set
+    if new_stage.valid & request[new_stage.tag].op = LOOKUP then
+      k := request[new_stage.tag].key;
+      if !old_valid then
+        new_stage.looked := NOT_READ;
+      elsif tag_word != tag_of(primary(k)) then
+        new_stage.looked := TAG_MISS;
+      elsif match_slot(data, k) < SLOTS then
+        new_stage.looked := FOUND;
+        new_stage.frame := data.slot[match_slot(data, k)].frame;
+      elsif !data.link_valid then
+        new_stage.looked := ABSENT;
+      else
+        new_stage.looked := LINKED;
+        new_stage.link := data.link;
+      endif;
     endif;
     stage := new_stage;
     if !set_valid then
@@ -549,21 +652,19 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
       undefine data;
     endif;
 
-    -- set release and walk free
+    -- Set release and walk free count from the start of the cycle, and a keyed waiter that joins in
+    -- this cycle keeps the set held.
     for w: WalkId do
-      -- a keyed waiter that joins in the cycle of the install or of the last replay keeps the set held
-      cover "a keyed waiter joins in the cycle of the install"
-        old[w].busy & walk[w].busy & !old[w].installed & walk[w].installed & walk[w].keyed_count > old[w].keyed_count;
-      if old[w].busy & walk[w].busy & walk[w].holds_set & walk[w].installed & walk[w].keyed_count = 0 then
+      if old[w].busy & old[w].holds_set & old[w].installed & old[w].keyed_count = 0
+         & walk[w].keyed_count = 0 then
         walk[w].holds_set := false;
+        walk[w].installed := false;
       endif;
-      if old[w].busy & old[w].read = FINISHED then
-        if (old[w].own_count = 0 | (old[w].own_count = 1 & walk[w].own_count = 0))
-           & (old[w].keyed_count = 0 | (issued_keyed[w] & old[w].keyed_count = 1)) then
-          undefine walk[w];
-          walk[w].busy := false;
-          event := true;
-        endif;
+      if old[w].busy & old[w].read = FINISHED & old[w].own_count = 0 & old[w].keyed_count = 0
+         & walk[w].own_count = 0 & walk[w].keyed_count = 0 then
+        undefine walk[w];
+        walk[w].busy := false;
+        event := true;
       endif;
     endfor;
 
@@ -574,17 +675,13 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
       endfor;
     endif;
 
-    -- read requests, one per cycle
-    sent := false;
-    for w: WalkId do
-      if !sent & old[w].busy & old[w].read = NEEDS_READ & walk[w].busy & walk[w].read = NEEDS_READ then
-        sent := true;
-        walk[w].read := READ_OUTSTANDING;
-        bus[w].requested := true;
-        bus[w].address := old[w].address;
-        bus[w].changes := host_changes;
-      endif;
-    endfor;
+    -- read request, one per cycle
+    if issue < WALK_COUNT then
+      walk[issue].read := READ_OUTSTANDING;
+      bus[issue].requested := true;
+      bus[issue].address := old[issue].address;
+      bus[issue].changes := host_changes;
+    endif;
 
     -- fill capture
     undefine fill;
@@ -624,12 +721,9 @@ ruleset arrival: 0..2*KEYS; returned: 0..3*WALK_COUNT; drained: boolean do
       undefine request[t].version;
     endif;
 
-    -- arrival into the input FIFO
-    if arrival > 0 then
-      found := false;
-      for u: TagId do
-        if !found & request[u].state = IDLE then t := u; found := true; endif;
-      endfor;
+    -- arrival into the input FIFO, which may be refilled in the cycle its entry is taken
+    if arrival > 0 & fifo_count < REQUEST_FIFO then
+      t := arriving;
       request[t].state := OUTSTANDING;
       if arrival <= KEYS then
         request[t].op := LOOKUP;
