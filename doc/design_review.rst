@@ -8,8 +8,10 @@ faults that they could show with a failing case. A second review of the fixed
 plan added six cases on the miss and invalidation protocol (S1 to S6).
 
 Every fix below is in the Thermal-CTX specification and the Thermal-CTX
-interface document. The covering tests and runs are planned and none has been
-run yet, so the last column names what will show each finding, not a result.
+interface document. The two protocol models named in the last column have been
+run on the rules as built and pass, as the specification's Protocol model
+check section records. The other tests and runs in that column are those
+planned to show each finding.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +21,7 @@ run yet, so the last column names what will show each finding, not a result.
      - Failing case
      - Severity
      - Fix
-     - Covered by (planned, not yet run)
+     - Covered by
    * - R1
      - ``lk_req_ready`` had to depend on the bank of the packet at the port,
        which is known only after two hash stages. Deciding it from the key
@@ -73,7 +75,8 @@ run yet, so the last column names what will show each finding, not a result.
        about 750 cycles after DONE.
      - serious
      - A marked walk restarts at its primary bucket with its link count
-       cleared.
+       cleared, and a walk started from a link in the cycle of the
+       invalidation starts at the primary bucket instead.
      - ``+test=invalidate``, ``model/bank_messages.m``
    * - R7
      - With the SRAMs along the whole south edge, the band up to the port
@@ -122,7 +125,7 @@ run yet, so the last column names what will show each finding, not a result.
        ``WALKS``, reaching about 673 flops a chain at 24 walks.
      - moderate
      - The chain count is the synthesized flop count over 450, rounded up,
-       with 16 a bank planned.
+       which gives 14 a bank at ``WALKS`` = 14 and 19 at the top.
      - scan chain check in CI
    * - X1
      - The top's registers, balanced to the banks' at about 400 ps of
@@ -141,18 +144,21 @@ run yet, so the last column names what will show each finding, not a result.
        after the DONE could also be answered from it.
      - serious
      - INVALIDATE_KEY also discards a finished walk's stored outcome and
-       restarts the walk, so no later lookup is answered from the old
-       outcome.
-     - ``+test=invalidate``, ``model/bank_messages.m``
+       restarts the walk while it still owes a response. A walk that has
+       answered every lookup of its key takes no more of them, so no later
+       lookup is answered from an old outcome.
+     - ``+test=invalidate``, both models
    * - S2
      - Keys A, B and C fall in three buckets of one set. B and C wait on A's
        walk, B replays, misses and waits again because the set is still held
        for C, and so on without end. With all walks held and the miss queue
        full, the bank deadlocks.
      - serious
-     - Keyed waiters join only a walk of their own bucket, and a miss on a
-       set held by another bucket starts a non-installing walk. The models
-       put three keys in one set.
+     - Keyed waiters join only the walk holding their own bucket, and only
+       until its install or the cycle after it. A miss on a set held by
+       another bucket, or on the held bucket after the install, starts a walk
+       that does not install. The models put three keys in one set and bound
+       the replays that may pass without a new walk.
      - ``+test=merge``, both models
    * - S3
      - An empty slot whose key field is 0 cannot be told from an entry for

@@ -26,8 +26,8 @@ Port               Dir   Width  Description
 clk                in    1      core clock
 rst_n              in    1      reset, active low, synchronous to ``clk``
 scan_en            in    1      scan shift enable, held 0 in functional mode
-scan_in            in    145    scan chain inputs
-scan_out           out   145    scan chain outputs
+scan_in            in    131    scan chain inputs
+scan_out           out   131    scan chain outputs
 lk_req_valid       in    1      a packet is offered
 lk_req_ready       out   1      the block can take a packet
 lk_req_op          in    4      opcode
@@ -55,8 +55,8 @@ The read master has no ARLEN, ARSIZE or ARBURST. The target must take the AXI4
 defaults, which give one beat of the full 64-byte width. Other AR signals of
 AXI4 (ARLOCK, ARCACHE, ARPROT, ARQOS) are absent and take their defaults too.
 
-Scan ports ``scan_in[16:0]`` and ``scan_out[16:0]`` serve the top's own chains,
-and bits ``[17+16*k +: 16]`` serve the 16 chains of bank ``k``. In functional
+Scan ports ``scan_in[18:0]`` and ``scan_out[18:0]`` serve the top's own chains,
+and bits ``[19+14*k +: 14]`` serve the 14 chains of bank ``k``. In functional
 mode ``scan_en`` is 0 and ``scan_out`` carries no meaning.
 
 
@@ -128,8 +128,8 @@ RRESP     Name             Taken as
 ========  ===============  ===================
 
 The read ID is ``{bank[2:0], walk[4:0]}``, where ``bank`` is the bank that
-issued the read and ``walk`` one of its ``WALKS`` walk entries (16 as
-planned). Walk numbers from ``WALKS`` to 31 are never used. Apart from this,
+issued the read and ``walk`` one of its ``WALKS`` walk entries (14). Walk
+numbers from ``WALKS`` to 31 are never used. Apart from this,
 the testbench should treat the ID as an opaque value.
 
 
@@ -275,15 +275,18 @@ INVALIDATE_ALL, FENCE         DONE
 opcode 9 to 15                BAD_OP
 ============================  ================================================
 
-A LOOKUP that hits a cached bucket, with no other traffic, is answered 9
-cycles after it is taken. Counting edges, a packet taken at edge 0 has
-``lk_rsp_valid`` high after edge 9. The specification's limit is 12 cycles.
-An INVALIDATE_KEY is answered with the same latency.
+A LOOKUP that hits a cached bucket, with no other traffic, is answered with a
+latency of 9 cycles. A request taken at edge 1 (the edge that accepts it,
+loading the input register) has its response valid on ``lk_rsp`` after edge 9,
+so the hit latency is 9 cycles counted from the cycle in which the request is
+presented to the cycle in which the response is presented (edges 1 to 9
+inclusive). The specification's limit is 12 cycles. An INVALIDATE_KEY is
+answered with the same latency.
 
 When every lookup hits, the block takes one packet in every cycle, for keys
 spread over all banks and for one key repeated. When every lookup misses, with
 a host round trip of R cycles from the AR transfer to its beat, the block
-completes up to ``8 * WALKS`` misses every R cycles (128 with 16 walks a
+completes up to ``8 * WALKS`` misses every R cycles (112 with 14 walks a
 bank). The specification's goal is at least 90% of that figure.
 
 
@@ -334,12 +337,16 @@ is full, the whole port stops, and packets for every other bank wait behind it
 (a head-of-line stall). Packets already in the hash stages and the one taken
 in the cycle when ready falls are kept. None is lost or answered twice.
 
-A bank stops taking requests from its queue when its miss queue could not
-hold every request already in its pipeline, or when its response path is
-full. The response path fills when the host holds ``lk_rsp_ready`` low or
-when other banks' responses take the output. Misses that cannot join a read
-already in progress or start their own wait in the bank's miss queue, so hits
-of that bank keep flowing until the miss queue fills.
+A bank stops taking requests from its queue in two cases. The first is when
+its queued misses, its lookups of other keys waiting for a bucket being
+fetched (see Misses of another key in the same bucket) and the requests in its
+pipeline together reach the 8 entries of its miss queue. The waiting lookups
+count because each keeps a miss queue entry in reserve for its second look.
+The second is when its response path is full. The response path fills when
+the host holds ``lk_rsp_ready`` low or when other banks' responses take the
+output. Misses that cannot join a read already in progress or start their own
+wait in the bank's miss queue, so hits of that bank keep flowing until the
+miss queue fills.
 
 For example, a new hot key that is not cached and is taken once every few
 cycles is held as one read with up to four lookups of the same key waiting on
@@ -396,14 +403,20 @@ own. The same holds for a key found in an overflow bucket, where repeated
 lookups share one read of each bucket of the chain. Up to four lookups can
 wait on one read besides the first. A further lookup of that key waits in the
 miss queue and is answered later, either from the cached bucket or from
-another read of the chain, so the host may see the chain read twice.
+another read of the chain, so the host may see the chain read twice. Once
+every lookup waiting on a read has been answered, a later lookup of the key
+that misses no longer uses that read's result and reads the chain again.
 
 Misses of another key in the same bucket. A lookup of another key that misses
 on a bucket being fetched waits until the bucket is cached, then looks again.
 It then hits, gets NOT_FOUND or CHAIN_LIMIT from the cached bucket, or reads
 the overflow chain. Up to two such lookups wait on one read, and the next ones
-wait in the miss queue. Lookups of any key never receive BUS_ERROR from
-another key's read.
+wait in the miss queue. Each waiting lookup counts against the miss queue, as
+stated under Flow control. Lookups of any key never receive BUS_ERROR from
+another key's read. If the read fails, or the set's cached copy is dropped by
+an INVALIDATE_KEY of another bucket of the set before a waiting lookup looks
+again, that lookup misses again and reads its bucket itself without caching it,
+so the host may see the bucket read twice. Every such lookup is still answered.
 
 Misses of another bucket in the same set. A bank caches one bucket per set,
 and only one read at a time may fill a set. A lookup of a second bucket of a

@@ -28,7 +28,7 @@ of PCIe Gen5 x16.
 A hit is answered in 9 cycles against a limit of 12. Misses are bounded by
 walks, not by bandwidth. Each bank has ``WALKS`` walk entries, and a walk has
 one read outstanding, so with a host round trip of R cycles the block can
-complete up to ``8 * WALKS`` misses per R cycles (128 at 16 walks). The
+complete up to ``8 * WALKS`` misses per R cycles (112 at 14 walks). The
 specification's goal is at least 90% of that.
 
 The testbench measures these figures in its workload run:
@@ -36,7 +36,7 @@ The testbench measures these figures in its workload run:
 =========================  =================================================================
 Figure                     How it is measured
 =========================  =================================================================
-hit_latency_cycles         one hit with no other traffic, accept edge to response edge
+hit_latency_cycles         one hit with no other traffic, counted as under Pipeline and hit latency
 lookups_per_cycle          lower of two all-hit streams with ``lk_req_valid`` held high,
                            one of random keys and one of a single key
 misses_per_rtt             misses completed per 400 cycles in the steady state of an
@@ -140,12 +140,13 @@ Each bank holds these units.
 =================  ===========================================================================
 Unit               Holds
 =================  ===========================================================================
-bank_port          the 8-deep request FIFO, fill capture, and the response and read-request
-                   output registers with their credit counters (free-running clock)
+bank_port          the 8-deep request FIFO, fill capture, the 4-entry response queue, and the
+                   response and read-request output registers with their credit counters
+                   (free-running clock)
 bank_lookup        input arbitration, SRAM access, four slot comparators, the tag and valid
                    check, and the response or the hand-off to the walker
-bank_walker        ``WALKS`` walk entries with their waiters, four fill-path comparators, the
-                   miss queue of 8 and the bank's in-order response path
+bank_walker        ``WALKS`` walk entries with their waiters, four fill-path comparators and
+                   the miss queue of 8
 bank_valid         256 valid bits in flops, one per set
 ctx_sram_256x128   four data SRAM wrappers around ``fakeram_256x128``
 ctx_sram_256x32    one tag SRAM wrapper around ``fakeram7_256x32``
@@ -172,8 +173,8 @@ Port              Dir   Width  Description
 clk               in    1      clock, pin at the middle of the port edge
 rst_n             in    1      the top's pipelined reset, synchronous, active low
 scan_en           in    1      scan shift enable, also the test enable of every clock gate
-scan_in           in    16     chain inputs
-scan_out          out   16     chain outputs
+scan_in           in    14     chain inputs
+scan_out          out   14     chain outputs
 bank_id           in    3      instance number, tied at the top
 req_valid         in    1      one request from the top's queue
 req_op            in    1      0 LOOKUP, 1 INVALIDATE_KEY
@@ -207,8 +208,11 @@ cfg_clear         in    1      one-cycle pulse that clears every valid bit
 Pipeline and hit latency
 ------------------------
 
-Latency is counted from the edge that accepts the request to the edge after
-which ``lk_rsp_valid`` is high, with no contention.
+A request taken at edge 1 (the edge that accepts it, loading the input
+register) has its response valid on ``lk_rsp`` after edge 9, so the hit
+latency is 9 cycles counted from the cycle in which the request is presented
+to the cycle in which the response is presented (edges 1 to 9 inclusive). The
+edges are these, with no contention.
 
 ====  ==========================================================
 Edge  Stage
@@ -236,14 +240,16 @@ The valid bit is read at the compare stage from the flops, so a request one
 cycle behind an INVALIDATE_KEY already sees the clear. When a clear and a set
 of the same valid bit fall in one cycle, the clear wins. At the compare stage a
 request is handled as follows, with ``cached`` meaning that the set's valid bit
-is 1 and its tag word equals the request's bucket tag.
+is 1 and its tag word equals the request's bucket tag. Results enter the
+response path, and misses go to the walker, from the decision stage in the
+next cycle.
 
 ==================================================  =============================================
 Request and state                                   Result
 ==================================================  =============================================
 INVALIDATE_KEY                                      clear the set's valid bit whatever bucket it
-                                                    holds, mark the walks of the bucket, and send
-                                                    DONE into the response path
+                                                    holds, mark the walks of the bucket, and
+                                                    answer DONE
 LOOKUP, cached, a slot matches                      HIT with the lowest matching slot
 LOOKUP, cached, no match, link not valid            NOT_FOUND
 LOOKUP, cached, no match, link valid, limit 0       CHAIN_LIMIT
@@ -293,8 +299,8 @@ Miss protocol
 
 A miss is handed to ``bank_walker``. A walk follows one key's chain from its
 primary bucket, one read at a time, and keeps its outcome until every request
-waiting on it has been answered. The hard parts are merging misses without
-losing any, keeping the cache and the answers consistent across
+of its key waiting on it has been answered. The hard parts are merging misses
+without losing any, keeping the cache and the answers consistent across
 invalidations, and never blocking the fill path.
 
 Walk entries
@@ -306,49 +312,64 @@ Field             Meaning
 busy              the entry is in use
 key               the key K that the walk looks for
 primary bucket    set and bucket tag where the chain starts
-address           address of the bucket being read or to be read next
-count             links followed so far, 0 to 4
-installing        the walk holds its set and may write the primary beat into the SRAMs
-marked            an invalidation has hit the walk, and its restart is pending
 read state        needs read, read outstanding or finished
-outcome           status, frame and flags, once finished
-tag waiters       up to 4 tags of other lookups of K, besides the originator's tag
+count             links followed so far, 0 to 4
+data              the link address while the walk follows a link, then the outcome's frame
+status, flags     the outcome, once finished
+holds             the walk holds its set and may write its primary beat into the SRAMs
+ready             the holder's primary beat has been installed, or its read has failed
+marked            an invalidation has hit the walk while its read was issued or outstanding
+tag slots         the originator's tag and up to 4 tags of other lookups of K
 keyed waiters     up to 2 {key, tag} pairs of lookups of other keys in the same bucket
 ================  ============================================================================
 
-An entry holds close to 300 flops, most of them in the outcome, the address
-and the keyed waiters.
+The address of a read is formed when it is issued, from the table base and
+the primary bucket at count 0 and from the data field otherwise, so the entry
+keeps one 52-bit field for both. At ``WALKS`` = 14 the walker and its miss
+queue take about 256 flops a walk (see Walks per bank).
+
+A walk is *open* while it is reading or still owes a response to a tag slot.
+Once its last own-key response has been sent it is *closed*. A closed walk
+may stay busy for its keyed waiters, but it takes no more lookups of its key
+and an INVALIDATE_KEY leaves it alone. This matters because INVALIDATE_ALL and
+configuration writes mark no walks, so an old outcome that could still be
+joined would outlive them.
 
 Joining and starting walks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a miss of key K in set s with bucket tag t, the first rule that applies
-decides.
+A miss is decided in the stage after the compare. For a miss of key K in set s
+with bucket tag t, the first rule that applies decides.
 
 ====  ============================================================  =========================================
 Rule  Condition                                                     Action
 ====  ============================================================  =========================================
-1     a busy walk has key K and primary bucket (s, t)               join it as a tag waiter
-2     primary miss, s is held by an installing walk of bucket t     join it as a keyed waiter
-3     primary miss, s is held by an installing walk of another      start a non-installing walk at the
-      bucket                                                        primary address
-4     primary miss, s is not held                                   start an installing walk at the primary
-                                                                    address, which holds s
-5     overflow miss that could not join                             start a non-installing walk at the link
-                                                                    address with count 1
+1     an open walk has key K and primary bucket (s, t)              join it in a tag slot
+2     primary miss, and the walk holding s is of bucket t and not   join it as a keyed waiter
+      ready, or installed its beat in the cycle before
+3     primary miss, and s is held otherwise                         start a walk at the primary address that
+                                                                    does not hold s
+4     primary miss, s is not held                                   start a walk at the primary address that
+                                                                    holds s
+5     overflow miss                                                 start a walk at the link address with
+                                                                    count 1, not holding s
 ====  ============================================================  =========================================
 
-Rule 1 covers overflow misses too, so repeated lookups of a key found in an
-overflow bucket share one read of each bucket. When the chosen walk has no
-room for the waiter, or no walk is free, the miss goes to the miss queue.
+When the chosen walk has no free slot, or no walk is free, the miss goes to
+the miss queue. Rule 1 covers overflow misses too, so repeated lookups of a
+key found in an overflow bucket share one read of each bucket. A walk that
+does not hold its set reads, compares and follows links like any walk but
+never writes the SRAMs.
 
-Keyed waiters join only an installing walk of their own bucket. A miss on a
-set held by another bucket starts a non-installing walk instead, which reads,
-compares and follows links like any walk but never writes the SRAMs. We chose
-this because joining the set's walk across buckets can starve. With keys A, B
-and C in three buckets of one set, B and C would join A's walk, B would replay,
-miss again and rejoin because the set is still held for C, and so on. With all
-walks held and the miss queue full, the bank would stop.
+Rule 2's window closes with the install. The cycle after the install is
+included because a lookup that read the SRAM just before the install compares
+in the install cycle, still sees the valid bit clear, and is decided one cycle
+later. After that, a primary miss of the held bucket can only follow a clear of
+the set's valid bit by an invalidation of another bucket of the set. Such a
+miss starts its own walk under rule 3. If it joined instead, two keyed waiters
+would keep the set held for each other: each replay would miss, find the set
+still held for the other waiter and join again, without end. A failed primary
+read closes the window at once.
 
 Fills
 ~~~~~
@@ -363,55 +384,74 @@ blocks a fill.
 
 On a fill, the walk does the first of these that applies:
 
-* If it is marked, it discards the beat, clears the mark, goes back to its
-  primary address with count 0 and issues a new read. It keeps its installing
-  state.
+* If it is marked, or marked in this cycle, it discards the beat, clears the
+  mark and restarts (see Invalidation).
 * If RRESP is an error, the outcome is BUS_ERROR and nothing is installed.
 * Otherwise the beat is compared. A slot match gives HIT, a null link
   NOT_FOUND, a valid link with the count below the chain limit a read of the
   next bucket with the count raised by one, and a valid link at the limit
-  CHAIN_LIMIT. If the count is 0 and the walk is installing and unmarked in
-  the install cycle, the beat is also written into the SRAMs and the set's
-  valid bit is set.
+  CHAIN_LIMIT. If the count is 0 and the walk holds its set, the beat is also
+  written into the SRAMs and the set's valid bit is set at the end of the
+  cycle.
 
-A link that loops back is followed like any other, and the count ends it.
+In both of the last two cases a holder with count 0 becomes ready. A link that
+loops back is followed like any other, and the count ends it.
 
-Once an installing walk's primary beat is installed, or its primary read has
-failed, its keyed waiters replay through ``bank_lookup`` as fresh lookups, where
-they hit or miss like any other request. The walk stops holding the set once
-the last keyed waiter has been issued for replay. Because a set has one
-installing walk at a time, a later fill can never overwrite a bucket whose
-waiters have not yet replayed. Keyed waiters are never answered from the walk's
-outcome, so a read error reaches only the lookups of the walk's own key.
+Once a holder is ready, its keyed waiters replay through ``bank_lookup`` as
+fresh lookups, where they hit or miss like any other request. A keyed waiter
+keeps its slot until its replay takes the SRAM port. Keyed waiters are never
+answered from the walk's outcome, so a read error reaches only the lookups of
+the walk's own key.
 
-The outcome goes to the originator and each tag waiter, one response per cycle.
-A walk with a stored outcome still takes tag waiters under rule 1, which are
-answered from that outcome. The walk is freed when all its own-key responses
-have been sent and all its keyed waiters have been issued for replay.
+The walk stops holding its set at the end of a cycle that began with the walk
+ready and its keyed store empty, unless a keyed waiter joins in that cycle. It
+is freed at the end of a cycle that began with it finished, with no tag slot
+and no keyed waiter left, and in which nothing joined. Counting from the start
+of the cycle matters: a lookup compared in the install cycle joins in the cycle
+after, and a release decided from the same cycle's store would leave that
+waiter behind a walk that no longer holds the set, which another walk could
+then overwrite. Because a set has one holder at a time, a later fill can never
+overwrite a bucket whose waiters have not yet replayed.
+
+The outcome goes to each tag slot in turn, one response per cycle.
 
 Invalidation
 ~~~~~~~~~~~~
 
 INVALIDATE_KEY travels in order with the lookups of its bank. At the compare
 stage it clears the set's valid bit and marks every busy walk whose primary
-bucket is the key's, in whatever state the walk is and wherever it is along
-the chain. A walk with a read outstanding then discards its next fill and
-restarts. A finished walk whose outcome has not all been sent discards the
-outcome and restarts at once. Requests that joined before or after the mark
-are answered from the restarted walk. When a mark and a fill of the same walk
-fall in one cycle, the mark wins.
+bucket is the key's, wherever that walk is along the chain. What the mark does
+depends on the walk's read state.
 
-A marked walk restarts at its primary bucket with its count cleared, because a
-link that it read before the invalidation may point at a bucket that the host
-has since freed. A restarted walk installs its primary beat only if it still
-holds the set, since after releasing the set another walk may have installed a
-different bucket whose waiters have not yet replayed.
+=============================================  ==========================================================
+Walk                                           Effect of the mark
+=============================================  ==========================================================
+needs a read, not issuing in this cycle        restarts in place
+issues its read in this cycle                  marked, and the beat of that read is discarded
+read outstanding                               marked, and its next beat is discarded, after which it
+                                               restarts
+finished, still owing a response               discards its outcome and restarts
+closed                                         nothing
+=============================================  ==========================================================
 
-The DONE of INVALIDATE_KEY leaves through the bank's in-order response path. A
-walk outcome that enters the path in the same cycle as the DONE goes ahead of
-it, and no outcome of a marked walk enters the path before its restart. So no
-response that leaves after the DONE carries an entry that the invalidation
-removed.
+A restart sets the count to 0, so the next read is of the primary bucket,
+and clears ready. Requests that joined before or after the mark are answered
+from the restarted walk. When a mark and a fill of the same walk fall in one
+cycle, the mark wins. The walk restarts at its primary bucket because a link
+that it read before the invalidation may point at a bucket that the host has
+since freed.
+
+A restarted walk keeps its hold on the set if it still has one. Such a walk
+takes keyed waiters again under rule 2 and replays them only after its new
+install. A restarted walk that has given up its set installs nothing, since
+another walk may have installed a different bucket whose waiters have not yet
+replayed.
+
+A miss is decided one cycle after its compare. An overflow miss decided in the
+cycle in which an INVALIDATE_KEY of its bucket compares therefore carries a
+link read before the invalidation, and the walk that it starts is not marked.
+Such a walk starts at the primary bucket with count 0, without holding the
+set.
 
 INVALIDATE_ALL, FENCE and every configuration write drain the whole block.
 ``ctx_front`` stops accepting, waits until every earlier packet has been
@@ -419,48 +459,112 @@ answered, acts and answers DONE itself. No walk is busy after a drain.
 INVALIDATE_ALL and every write of the base, size or seed send ``cfg_clear``,
 which clears every valid bit of every bank in one cycle.
 
+Response path
+~~~~~~~~~~~~~
+
+Pipeline results (HIT, NOT_FOUND, CHAIN_LIMIT, DONE) and walk outcomes share
+one in-order response path, a 4-entry response queue in ``bank_port`` in front
+of the response register, which sends against the 8 response credits. A
+response counts as sent when it enters the queue. A pipeline result and a walk
+outcome never enter in the same cycle, and the pipeline result goes first. A
+walk outcome enters only if the queue keeps an entry for every request in the
+pipeline and one more for a request taken in the same cycle.
+
+The DONE of INVALIDATE_KEY enters the queue from the decision stage, one
+cycle after its compare has marked the walks. A walk outcome that entered
+before then was found before the invalidation, and after the mark the walk's
+outcome is either discarded or the walk is closed. So no response that leaves
+after the DONE carries an entry that the invalidation removed.
+
 Miss queue and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The miss queue holds 8 misses as ``{key, tag, set, btag}``, never a link or an
 address. Its head replays through ``bank_lookup`` as a fresh lookup once a walk
-or a waiter slot has been freed since the head was queued or last tried. A
-replay that still finds no room goes to the tail. A queued overflow miss
-therefore starts again from its primary bucket and cannot follow a link read
-before an invalidation.
+or a slot has been freed since the head was queued or last tried. A miss queued
+in a cycle in which something is freed is ready at once, since it could
+otherwise wait for an event that never comes. A replay that still finds no room
+goes to the tail. A queued overflow miss therefore starts again from its
+primary bucket and cannot follow a link read before an invalidation. Keyed
+waiters replay ahead of the queue's head.
 
-Pipeline results (HIT, NOT_FOUND, CHAIN_LIMIT, DONE) and walk outcomes share
-one in-order response path to the response register, which sends against the
-8 response credits. The bank takes a request from its input FIFO only if the
-miss queue can hold every request already in the pipeline and the response
-path has room for their responses. Hits keep flowing while walks are busy, and
-only a full miss queue or a full response path stops the bank taking requests.
-Its queue in the top then fills, and the lookup port stalls as described for
-``ctx_front``.
+Keyed waiters hold miss queue entries in reserve, so that a replay always finds
+room. The bank takes a request from its input FIFO only if queued misses,
+stored keyed waiters and requests in the compare and decision stages are
+fewer than 8, and the response queue has an entry for each request in those
+stages and one for the new request. Hits keep flowing while walks are busy, and only these two conditions
+stop the bank taking requests. Its queue in the top then fills, and the lookup
+port stalls as described for ``ctx_front``.
 
 
 Protocol model check
 --------------------
 
-The miss protocol is model-checked in Murphi before the walker and
-invalidation RTL are written. There are two models, each at the smallest size
-at which requests collide: one bank, two sets and two walks, with keys placed
-so that two share a bucket and a third bucket shares their set. That is the
-least needed for keyed waiters, for rule 3 and for the starvation case that
-rule 3 removes.
+The miss protocol was model-checked in Murphi before the walker RTL was
+written, and the models were brought in line with the walker as built. Both
+are at the smallest size at which requests collide: one bank, two walks, three
+request tags and three keys in one set, two of them sharing a bucket, with
+buckets of 2 slots, a chain limit of 1, 1 tag waiter beside the originator, 2
+keyed waiters a walk and a miss queue of 2. ``make model`` runs them outside
+CI, and each must finish within five minutes.
 
-``model/bank_messages.m`` is a model of the messages: requests, reads, fill
-beats, invalidations and responses. A message that a state does not expect is
-an error. ``model/bank_pipeline.m`` is a cycle model of the bank pipeline, which
-reads the walk table and valid bits at the compare stage and writes them
-later. It holds all the bank's tables, with only the stalls and bypasses stated
-above. Both models check ownership (one installing walk per set, and only the
-holder writes the set), data (every response matches host memory, and none
-after a DONE carries an invalidated entry), order (one response per request,
-and outcomes ahead of a DONE in the same cycle) and the absence of deadlock.
-``make model`` runs them outside CI, and each must finish within five minutes.
-What they find and leave out will be recorded in this section once they have
-been run, and each counterexample will become a testbench case.
+==================  ==========================================  ============  ========
+Model               What it holds                               States        Run time
+==================  ==========================================  ============  ========
+bank_messages.m     requests, reads, beats, replays and         13,224,957    168 s
+                    responses as separate steps in any order,
+                    a second set with a fourth key, one read
+                    error, a host change in place or a move
+                    that unlinks and frees the overflow bucket
+bank_pipeline.m     the bank cycle by cycle: SRAM port,         3,002,694     176 s
+                    compare and decision stages, fill
+                    processing, walk table, miss queue and a
+                    response path of 3, with the same-cycle
+                    rules above
+==================  ==========================================  ============  ========
+
+Both check ownership (one holder per set, and no install over a bucket whose
+keyed waiters have not replayed), data (a HIT never carries a version below
+the one that an answered INVALIDATE_KEY or INVALIDATE_ALL removed, nor a frame
+of a freed bucket), order (one response per request, no outcome of a marked
+walk, no overflow of the response path or miss queue), deadlock, and progress:
+once requests and host changes stop, at most 6 replays may pass without a walk
+being started. A run also fails if any of its cover points is never reached,
+among them the six cases of the second review (S1 to S6).
+
+The models leave out configuration writes (INVALIDATE_ALL and FENCE are single
+steps after a drain), the top, reset and clock gating, the walker's replay
+stage register, and round-robin arbitration (the lowest walk goes first).
+The message model has no pipeline, and the cycle model has no read errors, one
+set and only in-place host changes. So taking out the rule for an overflow miss
+beside an invalidation is caught by neither model, and the loop of rule 2
+needs a fourth request there. A fourth tag and a second host change were not
+tried.
+
+The models found five faults in the rules as first written. Each became a
+rule above and a testbench case.
+
+====  ====================================================  ==================================
+Case  Counterexample                                        Change
+====  ====================================================  ==================================
+C1    A walk that had answered all its own lookups was      closed walks take no tag waiters
+      marked but not restarted, and a later lookup of its
+      key joined it and got the old outcome.
+C2    After INVALIDATE_ALL, which marks no walk, a lookup   closed walks, as for C1
+      joined a finished walk and got a version older than
+      the DONE.
+C3    A keyed waiter replayed into a full miss queue, and   keyed waiters hold miss queue
+      holding it back until there was room deadlocked.      entries in reserve
+C4    A lookup compared in the install cycle joined as a    release and free counted from the
+      keyed waiter while the walk released its set in the   start of the cycle, and rule 2's
+      same cycle.                                           window reaches the cycle after the
+                                                            install
+C5    Under rule 2 with no window, two keyed waiters of a   rule 2's window, and a later miss
+      walk whose primary read failed, or whose set had      of the held bucket starts its own
+      been cleared by an invalidation of another bucket,    walk
+      replayed and rejoined for ever (caught by the
+      progress bound).
+====  ====================================================  ==================================
 
 
 Clocking
@@ -551,15 +655,16 @@ the data inverts at every flop along a chain, and the scan shift simulation
 expects that. Chains hold at most 500 flops. Their number at each level is the
 synthesized flop count divided by 450, rounded up, with ``WALKS`` at its final
 value, which leaves room for the chains to be unequal after stitching by
-location. The first estimate is about 7,000 flops a bank and 7,500 in the top,
-so 16 chains a bank and 17 in the top are planned. If synthesis needs another
-chain, the scan port width changes with it.
+location. The bank synthesized with 6,119 flops at ``WALKS`` = 14, which gives
+14 chains a bank, and the top's own logic with 8,512, which gives 19. If a
+later synthesis needs another chain, the scan port width changes with it.
 
-The top wires every bank chain to its own top-level ports, so there are 145
-``scan_in`` and 145 ``scan_out`` pins (17 + 8 x 16). The chains of ``u_bank0``
-and ``u_bank4`` go to west pins and those of the other six banks to east pins,
-so no scan wire crosses the spine's busiest cut. The top's own 17 chains have
-their pins on the west edge, among the lookup port's pins. In the RTL each level's ``scan_out`` is
+The top wires every bank chain to its own top-level ports, so there are 131
+``scan_in`` and 131 ``scan_out`` pins (19 + 8 x 14). Bits 18:0 serve the top's
+own chains and bits ``[19+14*k +: 14]`` the chains of bank ``k``. The chains of
+``u_bank0`` and ``u_bank4`` go to west pins and those of the other six banks to
+east pins, so no scan wire crosses the spine's busiest cut. The top's own 19
+chains have their pins on the west edge, among the lookup port's pins. In the RTL each level's ``scan_out`` is
 tied to 0 and ``scan_in`` is unread, because the chains are stitched by the
 layout flow.
 
@@ -696,20 +801,23 @@ instance of each port.
 Walks per bank
 --------------
 
-``WALKS`` moves the bank's size more than anything else. It is 16 as planned,
-and 8 to 24 are accepted. It is set once the first synthesis has counted the
-cells. The walk number field of the read ID has 5 bits, so 32 would fit.
+``WALKS`` moves the bank's size more than anything else. The plan had 16, and 8
+to 24 are accepted. It was set from the first synthesis of the bank to the
+value that comes nearest 26,000 cells. The walk number field of the read ID
+has 5 bits, so 32 would fit.
 
-=========================  ========  ========  ========
-Figure                     8         16        24
-=========================  ========  ========  ========
-misses per round trip      64        128       192
-walk flops (estimate)      2,400     4,800     7,200
-bank flops (estimate)      4,600     7,000     9,400
-scan chains a bank         11        16        21
-=========================  ========  ========  ========
+=======  ========  =====  ==========  ==============  ===================
+WALKS    Cells     Flops  Area (um2)  Chains a bank   Misses per round trip
+=======  ========  =====  ==========  ==============  ===================
+12       22,920    5,607  9,235       13              96
+14       25,546    6,119  9,607       14              112
+16       28,631    6,631  9,952       15              128
+20       32,915    7,655  10,630      18              160
+=======  ========  =====  ==========  ==============  ===================
 
-An entry of about 300 flops gives the estimates below. The goal for misses
-per round trip scales with ``WALKS``, so it is met or missed at any accepted
-value, while the bank's area and its scan chains follow the flop count. The
-scan ports of both levels are sized for 16 chains a bank.
+The area includes the five SRAMs (5,848 um2). Each walk costs about 256 flops
+and 800 to 1,700 cells. ``WALKS`` = 14 is 454 cells under 26,000, so it is the
+parameter's default. The goal for misses per round trip scales with ``WALKS``
+(at least 0.9 x 8 x 14 = 100.8), so the smaller bank does not ease it, while
+the bank's area and its scan chains follow the flop count.
+
