@@ -11,9 +11,33 @@ all: signoff
 include tools/tools.mk
 include flow/bank.mk
 include flow/top.mk
+include flow/checks.mk
 
 model:
 	$(MAKE) -C model BUILD=$(ROOT)/$(BUILD)/model
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CI: specification lock, function checks of both levels, the bank through
+# global placement with its equivalence and early checks, the top's early checks
+SIGNOFF_JOBS ?= 8
+CI_OUT := $(BUILD)/ci
+
+.PHONY: test lock-check function-top function-bank
+test:
+	scripts/run_tests.sh lock-check function-top function-bank bank-ci top-ci
+
+lock-check:
+	signoff lock
+
+function-top:
+	signoff run signoff/thermal_ctx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-top
+
+function-bank:
+	signoff run signoff/ctx_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-bank
+
+# Every level from a clean checkout to GDS, each level's whole sign-off run,
+# then the project's own checks across both levels
+signoff:
+	scripts/run_tests.sh bank-signoff top-signoff checks
