@@ -18,7 +18,7 @@ figure() {
 
 # The RTL run gives the busy window's start, so that the netlist run dumps
 # only from there on.
-$SIM_COMMAND thermal_ctx_tb "$out/rtl_run" include="$root/tb" $MODELS \
+$SIM_COMMAND thermal_ctx_tb "$out/rtl_run" include="$root/tb" $RTL_MODELS \
     $(for file in $rtl_files $bench_files; do echo "$root/$file"; done) \
     +test=workload +period_ns=1.0 > "$out/rtl.log" 2>&1 || true
 grep -q "^BENCH PASS" "$out/rtl.log" || { echo "FAIL idle_power: the workload failed on the RTL, see $out/rtl.log"; exit 1; }
@@ -26,7 +26,7 @@ dump_from=$(python3 -c "print(max(0.0, $(figure busy_start_ns "$out/rtl.log") - 
 
 # workload on the netlists of the top and its eight banks
 rm -f "$out/workload.vcd"
-$SIM_COMMAND power_window "$out/netlist_run" include="$root/tb" $CELL_MODELS $MODELS \
+$SIM_COMMAND power_window "$out/netlist_run" include="$root/tb" $NETLIST_MODELS \
     "$root/$BANK_NETLIST" "$root/$TOP_NETLIST" "$root/rtl/ctx_pkg.sv" \
     $(for file in $bench_files; do echo "$root/$file"; done) "$root/scripts/checks/power_window.sv" \
     +test=workload +period_ns=1.0 +dump_from_ns="$dump_from" +dump_file="$root/$out/workload.vcd" \

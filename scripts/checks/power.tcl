@@ -38,15 +38,26 @@ read_vcd -scope $::env(VCD_SCOPE) -begin_time [expr {round($from_ns * $steps_per
 report_activity_annotation
 
 # Standard cells are every group but the macros, which are the SRAMs here.
-set report [report_power -format json]
+with_output_to_variable report {
+    report_power -format json -digits 6
+}
 puts $report
-set groups {}
-foreach group {sequential combinational clock macro pad total} {
-    if {![regexp -nocase "\"$group\"\\s*:\\s*\\{\[^\}\]*\"total\"\\s*:\\s*(\[-0-9.eE+\]+)" $report -> watts]} {
+set group ""
+set totals [dict create]
+foreach line [split $report "\n"] {
+    if {[regexp {^\s*"(\w+)":\s*\{\s*$} $line -> name]} {
+        set group $name
+    } elseif {[regexp {^\s*"total":\s*([-0-9.eE+]+)} $line -> watts] && $group ne ""} {
+        dict set totals $group [expr {$watts * 1e3}]
+    }
+}
+foreach group {Macro Pad Total} {
+    if {![dict exists $totals $group]} {
         error "report_power gives no total for the $group group"
     }
-    dict set groups $group [expr {$watts * 1e3}]
 }
-set cells_mw [expr {[dict get $groups total] - [dict get $groups macro] - [dict get $groups pad]}]
+set macro_mw [dict get $totals Macro]
+set total_mw [dict get $totals Total]
+set cells_mw [expr {$total_mw - $macro_mw - [dict get $totals Pad]}]
 puts [format "RESULT power %s %.1f-%.1f ns: standard cells %.4f mW, macros %.4f mW, total %.4f mW" \
-    $window $from_ns $to_ns $cells_mw [dict get $groups macro] [dict get $groups total]]
+    $window $from_ns $to_ns $cells_mw $macro_mw $total_mw]
