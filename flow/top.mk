@@ -170,6 +170,11 @@ $(TOP_OUT)/thermal_ctx.png: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/pict
 	$(PICTURE) flow/thermal_ctx/picture.tcl
 	convert $@ -resize 50% -colors 8 -strip $(@:.png=_small.png)
 
+$(TOP_OUT)/thermal_ctx_routed.png: $(TOP_FINAL).def flow/thermal_ctx/picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 \
+	$(PICTURE) flow/thermal_ctx/picture.tcl
+	convert $@ -resize 50% -colors 8 -strip $(@:.png=_small.png)
+
 # equivalence of the placed netlist with the RTL, scan_en held low and the banks boxed
 $(TOP_OUT)/equiv.ok: $(TOP_OUT)/4_place.def $(TOP_RTL)
 	@mkdir -p $(TOP_LOGS)
@@ -197,7 +202,7 @@ top-views: $(TOP_BANK_VIEW_FILES)
 top-equiv: $(TOP_OUT)/equiv.ok
 top-cts: $(TOP_OUT)/9_repair_cts.def
 top-route: $(TOP_OUT)/11_detail_route.def
-top-final: $(TOP_FINAL).def
+top-final: $(TOP_FINAL).def $(TOP_OUT)/thermal_ctx_routed.png
 top-gds: $(TOP_OUT)/thermal_ctx.gds
 top-routed-report: $(TOP_OUT)/reports/routed.rpt
 top-ci: top-place top-equiv top-early

@@ -19,6 +19,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

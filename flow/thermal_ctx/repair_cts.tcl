@@ -8,6 +8,7 @@ read_sdc_with_tree
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 detailed_placement
 check_placement -verbose
 

@@ -51,6 +51,7 @@ set clock_max_skew 25
 # repair after the tree
 set setup_margin 10
 set hold_margin 15
+set port_buffer BUFx4_ASAP7_75t_R
 
 # global route
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
