@@ -22,7 +22,7 @@ checks_corner_SS = slow
 checks_corner_TT = typical
 checks_corner_FF = fast
 checks_cell_libs = $(subst _SS_,_$(1)_,$(call bank_cell_libs,$(BANK_LAYOUT_VT)))
-CHECKS_TOP_LEFS := $(TOP_CELL_LEFS) $(BANK_OUT)/views/ctx_bank.lef
+CHECKS_TOP_LEFS := $(TOP_LEFS)
 
 # simulation models
 # The kit's SRAM models OR a write into the old word, so the runs take copies
@@ -42,7 +42,7 @@ $(CHECKS_CELL_MODELS): scripts/checks/cell_models.sh tests/models/ICGx1_ASAP7_75
 	@mkdir -p $(@D)
 	scripts/checks/cell_models.sh $@ $(call checks_cell_libs,TT)
 
-.PHONY: checks checks-flat checks-ir checks-slvt checks-power checks-clock-slew checks-scan checks-reset-x checks-selftest
+.PHONY: checks-force checks checks-flat checks-ir checks-slvt checks-power checks-clock-slew checks-scan checks-reset-x checks-selftest
 
 checks:
 	@status=0; for check in flat ir slvt power clock-slew scan reset-x; do \
@@ -50,19 +50,24 @@ checks:
 	done; exit $$status
 
 # parasitics and netlist of the top's own nets, from its latest database
-# Extracted once the top is routed, estimated from the placement before.
+# Extracted once the top is routed, estimated from the placement before. The
+# database is no prerequisite, so that a check never starts the top's flow.
 CHECKS_TOP := $(CHECKS_OUT)/top
 CHECKS_TOP_SPEF := $(CHECKS_TOP)/top.spef
 CHECKS_TOP_NETLIST := $(CHECKS_TOP)/top.v
-$(CHECKS_TOP_SPEF): $(CHECKS_TOP_DEF) scripts/checks/top_spef.tcl
+$(CHECKS_TOP_SPEF): checks-force
 	@mkdir -p $(@D)
-	LEF_FILES="$(CHECKS_TOP_LEFS)" PLATFORM_DIR=$(BANK_ASAP7) \
-	  LIB_FILES="$(call checks_cell_libs,SS) $(BANK_OUT)/views/ctx_bank_slow.lib" \
+	@test -f "$(CHECKS_TOP_DEF)" || { echo "FAIL checks: the top has no database"; exit 1; }
+	@if [ ! -f $@ ] || [ $@ -ot $(CHECKS_TOP_DEF) ] || [ $@ -ot scripts/checks/top_spef.tcl ]; then \
+	  echo "parasitics of the top from $(CHECKS_TOP_DEF)"; \
+	  LEF_FILES="$(CHECKS_TOP_LEFS)" PLATFORM_DIR=$(BANK_ASAP7) \
+	  LIB_FILES="$(call checks_cell_libs,SS) $(TOP_BANK)/ctx_bank_slow.lib" \
 	  LAYOUT_IN=$(CHECKS_TOP_DEF) SPEF_OUT=$@.partial NETLIST_OUT=$(CHECKS_TOP_NETLIST) \
 	  timeout 1800 $(LAYOUT) scripts/checks/top_spef.tcl > $(@D)/top_spef.log 2>&1 || \
-	  { tail -5 $(@D)/top_spef.log; exit 1; }
-	mv $@.partial.source $@.source
-	mv $@.partial $@
+	  { tail -5 $(@D)/top_spef.log; exit 1; }; \
+	  mv $@.partial.source $@.source; \
+	  mv $@.partial $@; \
+	fi
 
 # flat timing of both levels, each mode and corner in a session of its own
 CHECKS_FLAT ?= $(CHECKS_OUT)/flat
@@ -97,7 +102,8 @@ checks-slvt:
 # the dump gives each window's activity to a power session at the typical corner.
 CHECKS_POWER := $(CHECKS_OUT)/power
 checks-power: $(CHECKS_TOP_SPEF) $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS)
-	SIM_COMMAND='$(CHECKS_SIMULATE)' LAYOUT_COMMAND='$(LAYOUT)' SIM_TIMEOUT=5400 \
+	SIMULATE="$(SIMULATE)" SIM_THREADS=$(CHECKS_THREADS) SIM_COMMAND=tools/simulate.sh \
+	  LAYOUT_COMMAND="$(LAYOUT)" SIM_TIMEOUT=5400 \
 	  RTL_MODELS="$(CURDIR)/tests/models/ICGx1_ASAP7_75t_R.v $(addprefix $(CURDIR)/,$(CHECKS_SRAM_MODELS))" \
 	  NETLIST_MODELS="$(addprefix $(CURDIR)/,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS))" \
 	  BANK_NETLIST=$(CHECKS_BANK_NETLIST) TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
@@ -121,10 +127,9 @@ checks_word = $(word $(1),$(subst _, ,$(2)))
 checks_slew_env = $(if $(filter bank,$(1)),\
 	LEF_FILES="$(BANK_LEFS)" LIB_FILES="$(call checks_cell_libs,$(3)) $(BANK_SRAM_LIBS)" LAYOUT_IN=$(CHECKS_BANK_ODB) \
 	SPEF=$(BANK_OUT)/views/ctx_bank_$(checks_corner_$(3)).spef SDC_FILE=$(CHECKS_SLEW_SDC)$(2).sdc,\
-	LEF_FILES="$(CHECKS_TOP_LEFS)" LIB_FILES="$(call checks_cell_libs,$(3)) $(BANK_OUT)/views/ctx_bank_$(checks_corner_$(3)).lib" \
+	LEF_FILES="$(CHECKS_TOP_LEFS)" LIB_FILES="$(call checks_cell_libs,$(3)) $(TOP_BANK)/ctx_bank_$(checks_corner_$(3)).lib" \
 	LAYOUT_IN=$(CHECKS_TOP_DEF) SPEF=$(CHECKS_TOP_SPEF) SDC_FILE=constraints/thermal_ctx/$(2).sdc)
 
-.PHONY: checks-force
 $(CHECKS_SLEW_LOGS): $(CHECKS_SLEW)/%.log: checks-force $(if $(filter top,$(CHECKS_SLEW_LEVELS)),$(CHECKS_TOP_SPEF))
 	@mkdir -p $(@D)
 	@echo "clock slew, $(subst _, ,$*)"
