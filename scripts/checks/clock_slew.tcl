@@ -22,14 +22,32 @@ set parasitics [load_parasitics $::env(SPEF)]
 # sign-off limit at the typical corner applies and the other corners are
 # measured only.
 set limit_ps ""
-foreach sdc [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
-    set text [read [set stream [open $sdc]]]
+set pending [list $::env(SDC_FILE)]
+set read_files {}
+while {[llength $pending]} {
+    set sdc [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$sdc in $read_files} continue
+    lappend read_files $sdc
+    set stream [open $sdc]
+    set text [read $stream]
     close $stream
     foreach line [split $text "\n"] {
         if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]
             && [regexp {\s([0-9.]+)\s} "$line " -> value]} {
             set limit_ps $value
             set limit_from "set_max_transition -clock_path in [file tail $sdc]"
+        }
+        # files that this one sources, beside it or from the project's root
+        if {[regexp {^\s*source\s} $line]} {
+            foreach name [regexp -all -inline {[\w./-]+\.sdc} $line] {
+                foreach candidate [list [file join [file dirname $sdc] [file tail $name]] $name] {
+                    if {[file exists $candidate]} {
+                        lappend pending $candidate
+                        break
+                    }
+                }
+            }
         }
     }
 }
