@@ -45,9 +45,11 @@ $(CHECKS_CELL_MODELS): scripts/checks/cell_models.sh tests/models/ICGx1_ASAP7_75
 .PHONY: checks-force checks checks-flat checks-ir checks-slvt checks-power checks-clock-slew checks-scan checks-reset-x checks-selftest
 
 checks:
-	@status=0; for check in flat ir slvt power clock-slew scan reset-x; do \
-	  $(MAKE) --no-print-directory checks-$$check || status=1; \
-	done; exit $$status
+	@failed=""; for check in flat ir slvt power clock-slew scan reset-x; do \
+	  $(MAKE) --no-print-directory checks-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks: every own check passed"
 
 # parasitics and netlist of the top's own nets, from its latest database
 # Extracted once the top is routed, estimated from the placement before. The

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Traces every scan chain of a level's netlist, holds each to the specification's
-500 flops, and writes the lengths and inversions for the shift simulation."""
+"""Scan chains of a level's netlist, traced against the specification's 500 flops."""
 
 import argparse
 import json
@@ -9,7 +8,6 @@ import sys
 from collections import defaultdict
 
 LIMIT = 500
-STATEMENT_END = re.compile(r";")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 
 
@@ -42,7 +40,7 @@ class Netlist:
         self.ports = {}
         self.instances = []
         self.assigns = []
-        for number, statement in enumerate(body.split(";")[1:]):
+        for statement in body.split(";")[1:]:
             statement = " ".join(statement.split())
             if not statement:
                 continue
@@ -101,7 +99,7 @@ class Netlist:
         return [name] if name in self.ports else []
 
 
-def pin_bits(netlist, pins, name, width):
+def pin_bits(pins, name, width):
     """Nets of a bus pin in bit order 0 up."""
     nets = pins.get(name, [])
     if len(nets) != width:
@@ -123,8 +121,8 @@ def trace(netlist, blocks):
             loads[pins["A"][0]].append(("wire", pins["Y"][0], 1))
         elif master in blocks:
             width, chains = blocks[master]
-            inputs = pin_bits(netlist, pins, "scan_in", width)
-            outputs = pin_bits(netlist, pins, "scan_out", width)
+            inputs = pin_bits(pins, "scan_in", width)
+            outputs = pin_bits(pins, "scan_out", width)
             if inputs is None or outputs is None:
                 fail(f"the scan pins of {name} do not have {width} bits each")
             for index, net in enumerate(inputs):
