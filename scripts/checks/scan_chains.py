@@ -156,8 +156,9 @@ def trace(netlist, blocks):
                         found.append((kind, target, inversion if kind == "flop" else (inversion, extra)))
             if len(found) != 1:
                 where = f"after {path[-1]}" if path else f"at scan_in[{index}]"
-                fail(f"chain {index} {'ends nowhere' if not found else 'forks'} {where} "
-                     f"({', '.join(target for _, target, _ in found[:4])})")
+                if not found:
+                    fail(f"chain {index} ends nowhere {where}")
+                fail(f"chain {index} forks {where} into {', '.join(target for _, target, _ in found[:4])}")
             kind, target, extra = found[0]
             if kind == "end":
                 parity ^= extra
