@@ -139,8 +139,22 @@ module bank_port
   assign head_set = array_empty ? in_set_q : array_set_q[array_read_q];
   assign head_btag = array_empty ? in_btag_q : array_btag_q[array_read_q];
 
+  // The data registers below sit behind gates of their own, because on the
+  // free-running clock they would draw most of an idle bank's power.
+  logic in_clk;
+
+  ctx_clock_gate u_in_gate (
+    .clk      (clk),
+    .enable   (req_valid | core_reset_q),
+    .scan_en  (scan_en),
+    .gated_clk(in_clk)
+  );
+
   always_ff @(posedge clk) begin
     in_valid_q <= rst_n & (req_valid | (in_valid_q & ~bypass & ~in_moves));
+  end
+
+  always_ff @(posedge in_clk) begin
     if (req_valid) begin
       in_op_q <= req_op;
       in_key_q <= req_key;
@@ -164,14 +178,40 @@ module bank_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_moves) begin
-      array_op_q[array_write_q] <= in_op_q;
-      array_key_q[array_write_q] <= in_key_q;
-      array_tag_q[array_write_q] <= in_tag_q;
-      array_set_q[array_write_q] <= in_set_q;
-      array_btag_q[array_write_q] <= in_btag_q;
+  // FIFO entries, each clocked only when written
+  for (genvar entry = 0; entry < ARRAY_DEPTH; entry++) begin : gen_array
+    logic                entry_clk;
+    logic                write_here;
+    logic                op_q;
+    logic [KEY_W-1:0]    key_q;
+    logic [TAG_W-1:0]    tag_q;
+    logic [SET_W-1:0]    set_q;
+    logic [BTAG_W-1:0]   btag_q;
+
+    assign write_here = in_moves & (array_write_q == 3'(entry));
+
+    ctx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write_here | core_reset_q),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write_here) begin
+        op_q <= in_op_q;
+        key_q <= in_key_q;
+        tag_q <= in_tag_q;
+        set_q <= in_set_q;
+        btag_q <= in_btag_q;
+      end
     end
+
+    assign array_op_q[entry] = op_q;
+    assign array_key_q[entry] = key_q;
+    assign array_tag_q[entry] = tag_q;
+    assign array_set_q[entry] = set_q;
+    assign array_btag_q[entry] = btag_q;
   end
 
   always_ff @(posedge clk) begin
@@ -251,13 +291,37 @@ module bank_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      queue_tag_q[queue_tail_q] <= incoming_tag;
-      queue_status_q[queue_tail_q] <= incoming_status;
-      queue_frame_q[queue_tail_q] <= incoming_frame;
-      queue_flags_q[queue_tail_q] <= incoming_flags;
+  // queue entries, each clocked only when written
+  for (genvar entry = 0; entry < RQ_DEPTH; entry++) begin : gen_queue
+    logic                entry_clk;
+    logic                write_here;
+    logic [TAG_W-1:0]    tag_q;
+    logic [STATUS_W-1:0] status_q;
+    logic [FRAME_W-1:0]  frame_q;
+    logic [FLAGS_W-1:0]  flags_q;
+
+    assign write_here = enqueue & (queue_tail_q == 2'(entry));
+
+    ctx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write_here | core_reset_q),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write_here) begin
+        tag_q <= incoming_tag;
+        status_q <= incoming_status;
+        frame_q <= incoming_frame;
+        flags_q <= incoming_flags;
+      end
     end
+
+    assign queue_tag_q[entry] = tag_q;
+    assign queue_status_q[entry] = status_q;
+    assign queue_frame_q[entry] = frame_q;
+    assign queue_flags_q[entry] = flags_q;
   end
 
   // response register and its credits
@@ -268,6 +332,18 @@ module bank_port
       rsp_credits_q <= 4'(BANK_RSP_CREDITS);
     else
       rsp_credits_q <= rsp_credits_q - 4'(send) + 4'(rsp_credit_q);
+  end
+
+  logic rsp_clk;
+
+  ctx_clock_gate u_rsp_gate (
+    .clk      (clk),
+    .enable   (send | core_reset_q),
+    .scan_en  (scan_en),
+    .gated_clk(rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
     if (send) begin
       rsp_tag <= queue_empty ? incoming_tag : queue_tag_q[queue_head_q];
       rsp_status <= queue_empty ? incoming_status : queue_status_q[queue_head_q];
@@ -289,6 +365,18 @@ module bank_port
       ar_credits_q <= 2'(BANK_AR_CREDITS);
     else
       ar_credits_q <= ar_credits_q - 2'(read_issue) + 2'(ar_credit_q);
+  end
+
+  logic ar_clk;
+
+  ctx_clock_gate u_ar_gate (
+    .clk      (clk),
+    .enable   (read_valid | core_reset_q),
+    .scan_en  (scan_en),
+    .gated_clk(ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
     if (read_valid) begin
       ar_walk <= read_walk;
       ar_addr <= read_addr;

@@ -4,6 +4,9 @@
 module bank_smoke_tb;
   import ctx_pkg::*;
 
+  // the bank's WALKS default, which this bench does not override
+  localparam int SMOKE_WALKS = 14;
+
   localparam logic [BANK_W-1:0] BANK = 3'd5;
   localparam int MAX_CYCLES = 400000;
 
@@ -862,8 +865,8 @@ module bank_smoke_tb;
     wait_idle();
     finish = answer_cycle[last];
     rate = 192.0 * 400.0 / real'(finish - start);
-    $display("miss rate %0.1f misses per round trip with 16 walks", rate);
-    if (rate < 14.4)
+    $display("miss rate %0.1f misses per round trip with %0d walks", rate, SMOKE_WALKS);
+    if (rate < 0.9 * SMOKE_WALKS)
       fail($sformatf("miss rate %0.1f per round trip", rate));
     latency_min = 20;
     latency_max = 60;
