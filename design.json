@@ -54,7 +54,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=banks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,6 +42,7 @@ package ctx_host_pkg;
     int latency_max = 40;
     ctx_order_t order = ORDER_RANDOM;
     bit hold_reads = 0;
+    bit hold_at[bit [41:0]];
 
     // the beat on the R channel until it is taken
     int offered = -1;
@@ -89,7 +90,7 @@ package ctx_host_pkg;
         read.due = now + random.range(latency_min, latency_max);
       if (read.due <= now)
         read.due = now + 1;
-      read.held = hold_reads;
+      read.held = hold_reads || hold_at.exists(read.address);
       read.data = model.memory.read(read.address);
       read.resp = model.memory.read_resp(read.address);
       reads.push_back(read);

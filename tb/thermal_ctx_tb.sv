@@ -623,6 +623,7 @@ module thermal_ctx_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "random": test_random();
+      "banks": test_banks();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1354,3 +1354,223 @@
     wait_quiet();
     $display("%0d changes of host memory", updates);
   endtask
+
+
+  // keys of one bucket entered in the table, to be committed later
+  function automatic void add_bucket(bit [23:0] index, int count, ref bit [27:0] keys[$]);
+    bit [27:0] key;
+    for (int serial = 1; serial <= count; serial++) begin
+      key = key_at(index, serial);
+      void'(add_entry(key, new_frame(), 8'(random.next())));
+      keys.push_back(key);
+    end
+  endfunction
+
+  function automatic void hold_bucket(bit [41:0] address);
+    host.hold_at[address] = 1'b1;
+  endfunction
+
+  function automatic void free_bucket(bit [41:0] address, int delay);
+    host.hold_at.delete(address);
+    void'(host.release_address(address, cycle, delay));
+  endfunction
+
+  task automatic wait_open(int count, string what);
+    int waited;
+    waited = 0;
+    while (board.pending() > count || !driver.empty()) begin
+      if (waited >= 3000)
+        fail_now($sformatf("%s: %0d packets still open after 3000 cycles", what, board.pending()));
+      step();
+      waited++;
+    end
+  endtask
+
+  task automatic wait_held(int count, string what);
+    int waited;
+    waited = 0;
+    while (host.held_count() < count) begin
+      if (waited >= 2000)
+        fail_now($sformatf("%s: %0d reads held, not %0d", what, host.held_count(), count));
+      step();
+      waited++;
+    end
+  endtask
+
+  // K reads its bucket with two other keys of the bucket waiting on it.
+  // K's entry changes, and INVALIDATE_KEY(K) with a lookup of K behind it
+  // follow offset cycles after the read is let go. The keys in after are
+  // looked up once K's read is out, and their reads are held.
+  task automatic invalidate_beside_fill(bit [27:0] keys[$], bit [27:0] after[$], int offset);
+    bit [41:0] address;
+    address = address_of(keys[0]);
+    hold_bucket(address);
+    foreach (keys[position])
+      lookup(keys[position]);
+    wait_read(address);
+    foreach (after[position]) begin
+      hold_bucket(address_of(after[position]));
+      lookup(after[position]);
+    end
+    step(10);
+    set_frame(keys[0], new_frame());
+    stale_keys = {};
+    free_bucket(address, 12);
+    step(offset);
+    send(OP_INVALIDATE_KEY, keys[0], next_tag());
+    lookup(keys[0]);
+  endtask
+
+  // every bank on its own: cached sets, invalidation, waiters and races
+  task automatic test_banks();
+    localparam int OFFSETS = 16;
+    bit [27:0] sweep[$];
+    bit [27:0] changed[$];
+    bit [27:0] keyed[3][8][$];
+    bit [27:0] targets[8][$];
+    bit [27:0] marked[2][8][$];
+    bit [27:0] beside[8][OFFSETS][$];
+    bit [27:0] hot[$];
+    bit [27:0] keys[$];
+    bit [27:0] none[$];
+    bit [23:0] index;
+    bit [27:0] key;
+    int unsigned reads_start[$];
+    longint total_start;
+
+    watchdog_cycles = 400000;
+    set_table(42'h0_9ab0_0000, 5'd16, 28'(random.next()));
+    host.set_latency(20, 40);
+
+    // One bucket in every set of every bank. Sets one address bit apart
+    // never share a bucket tag.
+    for (int bank = 0; bank < 8; bank++)
+      for (int set = 0; set < 256; set++) begin
+        key = key_at(index_of(bank, set, 1 + set % 31), random.range(1, 15));
+        void'(add_entry(key, new_frame(), 8'(random.next())));
+        sweep.push_back(key);
+      end
+
+    // buckets of tag 0 for the later steps
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int round = 0; round < 3; round++) begin
+        keys = {};
+        add_bucket(index_of(bank, round, 0), round == 2 ? 3 : 2, keys);
+        keyed[round][bank] = keys;
+      end
+      keys = {};
+      for (int count = 0; count < 4; count++)
+        add_bucket(index_of(bank, 40 + count, 0), 1, keys);
+      targets[bank] = keys;
+      for (int variant = 0; variant < 2; variant++) begin
+        keys = {};
+        for (int count = 0; count < WALKS; count++)
+          add_bucket(index_of(bank, 48 + WALKS * variant + count, 0), 1, keys);
+        marked[variant][bank] = keys;
+      end
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        keys = {};
+        add_bucket(index_of(bank, 80 + offset, 0), 3, keys);
+        beside[bank][offset] = keys;
+      end
+    end
+    commit_table();
+
+    // read once, then cached
+    warm(sweep);
+    total_start = host.total_reads;
+    warm(sweep);
+    if (host.total_reads != total_start)
+      report_error($sformatf("%0d reads for lookups of %0d cached buckets",
+                             host.total_reads - total_start, sweep.size()));
+
+    // four changed entries a bank, and only their sets read again
+    for (int bank = 0; bank < 8; bank++)
+      for (int count = 0; count < 4; count++) begin
+        key = sweep[256 * bank + (37 * bank + 64 * count + 9) % 256];
+        set_frame(key, new_frame());
+        changed.push_back(key);
+      end
+    invalidate_stale();
+    wait_invalidations();
+    foreach (changed[position])
+      reads_start.push_back(host.count(address_of(changed[position])));
+    total_start = host.total_reads;
+    warm(sweep);
+    foreach (changed[position])
+      expect_reads("changed entry after INVALIDATE_KEY", address_of(changed[position]),
+                   reads_start[position], 1);
+    if (host.total_reads - total_start != changed.size())
+      report_error($sformatf("%0d reads after %0d INVALIDATE_KEY packets, expected one each",
+                             host.total_reads - total_start, changed.size()));
+
+    // Other keys of an uncached bucket wait on its read. The first two
+    // rounds use the same walk and waiter entry, one after the other.
+    for (int round = 0; round < 3; round++) begin
+      reads_start = {};
+      for (int bank = 0; bank < 8; bank++) begin
+        reads_start.push_back(host.count(address_of(keyed[round][bank][0])));
+        foreach (keyed[round][bank][position])
+          lookup(keyed[round][bank][position]);
+      end
+      wait_quiet();
+      for (int bank = 0; bank < 8; bank++)
+        expect_reads("other keys of one uncached bucket", address_of(keyed[round][bank][0]),
+                     reads_start[bank], 1);
+    end
+
+    // finished walks whose answers wait behind a full response path when
+    // their entries change
+    for (int bank = 0; bank < 8; bank++) begin
+      hot = {};
+      for (int set = 128; set < 160; set++)
+        hot.push_back(sweep[256 * bank + set]);
+      driver.rsp_hold = 1;
+      foreach (targets[bank][position])
+        lookup(targets[bank][position]);
+      foreach (hot[position])
+        lookup(hot[position]);
+      step(80);
+      foreach (targets[bank][position])
+        set_frame(targets[bank][position], new_frame());
+      invalidate_stale();
+      step(30);
+      driver.rsp_hold = 0;
+      wait_invalidations();
+      foreach (targets[bank][position])
+        lookup(targets[bank][position]);
+      wait_quiet();
+    end
+
+    // every walk of every bank invalidated while its read is out, then
+    // while it waits to send its read
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 0)
+        host.hold_reads = 1;
+      else
+        driver.arready_percent = 0;
+      for (int bank = 0; bank < 8; bank++)
+        foreach (marked[variant][bank][position])
+          lookup(marked[variant][bank][position]);
+      if (variant == 0)
+        wait_held(8 * WALKS, "every walk busy");
+      else
+        step(150);
+      for (int bank = 0; bank < 8; bank++)
+        foreach (marked[variant][bank][position])
+          set_frame(marked[variant][bank][position], new_frame());
+      invalidate_stale();
+      wait_invalidations();
+      host.hold_reads = 0;
+      host.release_all(cycle);
+      driver.arready_percent = 100;
+      wait_quiet();
+    end
+
+    // INVALIDATE_KEY and a lookup of the key at each offset from the beat
+    for (int bank = 0; bank < 8; bank++)
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        invalidate_beside_fill(beside[bank][offset], none, offset);
+        wait_quiet();
+      end
+  endtask
