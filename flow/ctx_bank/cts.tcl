@@ -45,6 +45,7 @@ proc drives_registers {net} {
     return 0
 }
 
+set sram_count 0
 foreach {sram root} $sram_clocks {
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -64,18 +65,55 @@ foreach {sram root} $sram_clocks {
         error "no leaf of the tree on [$root getName] for [$sram getName]"
     }
 
-    # An SRAM clock pin weighs as much as a dozen flops, so on a leaf it came
+    # An SRAM clock pin weighs as much as a dozen flops. On a leaf it came
     # about 30 ps after the registers, which costs hold buffers at all its
-    # inputs. It goes on the net that feeds the leaf buffer instead.
+    # inputs, and on the net above the leaf it slowed the edges at every leaf
+    # buffer there to 81 ps at TT. It gets a buffer of its own instead, beside
+    # the one that drives the leaf buffer and fed from the same net, so it is
+    # clocked at the same level as the leaf buffers and loads none of them.
     set leaf_buffer [[$best getFirstOutput] getInst]
-    foreach iterm [$leaf_buffer getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set best [$iterm getNet]
-        }
+    set branch_buffer [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
+    set branch_buffer [$branch_buffer getInst]
+    if {![string match BUF* [[$branch_buffer getMaster] getName]]} {
+        error "[$sram getName]: the leaf buffer [$leaf_buffer getName] has no buffer above it"
     }
-    $pin connect $best
-    puts [format "%s clock from %s, %.1f um away" [$sram getName] [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    set feed [[$branch_buffer findITerm A] getNet]
+    set name clkbuf_sram_[incr sram_count]
+    set buffer [odb::dbInst_create $block [$branch_buffer getMaster] $name]
+    set net [odb::dbNet_create $block clknet_sram_$sram_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[$branch_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clock from %s beside %s, leaf %.1f um away" [$sram getName] $name \
+        [$branch_buffer getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# long tree nets
+# Asking the tree builder for a stronger root buffer made it build a different
+# tree with slower edges, so only the drivers of the long nets are swapped.
+set strong [[ord::get_db] findMaster $clock_long_net_buffer]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[ord::dbu_to_microns $span] > $clock_long_net} {
+        [$driver getInst] swapMaster $strong
+        puts [format "%s drives %s across %.1f um, now %s" [[$driver getInst] getName] \
+            [$net getName] [ord::dbu_to_microns $span] $clock_long_net_buffer]
+    }
 }
 
 detailed_placement

@@ -33,6 +33,11 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
+# A tree net that spans more than this gets the strongest buffer as its driver.
+# With the port's gated registers, a BUFx16f that reached 13 leaf buffers across
+# 140 um of the bank left 63 ps at the far ones at TT.
+set clock_long_net 100
+set clock_long_net_buffer BUFx24_ASAP7_75t_SL
 
 # repair after the tree
 set setup_margin 10
