@@ -42,6 +42,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched by location after the first placement"
 
+# Bucket addresses are 64-byte aligned, so the low address bits are tied.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "every read is one full 64-byte beat at an aligned address"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "every read is a single beat, so every beat is the last"
+
 # Power comes in at modelled bumps on M9, never over all the straps. Each rail
 # has a bump every 50 um in both directions, VDD from (10.978, 26.3) and VSS
 # from (29.728, 51.3), each centred on an M9 strap of its own net. A bump is
