@@ -19,6 +19,7 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_place_5``  840adf7    placement    +19.3     0         +28.4     18         --     5,020
 ``ctx_bank_route_1``     840adf7    routing      +49.9     0         +10.9     760        2      --
 ``ctx_bank_route_2``     840adf7    sign-off     +48.2     0         +9.9      1,027      0      10,684
+``ctx_bank_route_3``     8066c5d    sign-off     +30.8     0         +14.4     519        0      --
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -32,4 +33,5 @@ router's violation count as DRC.
 Records: ``ctx_bank_synth_1.rst`` (first synthesis and the bank's size) and
 ``ctx_bank_place.rst`` (both placements), ``thermal_ctx_place.rst`` (the
 top's unit placement and its first placement with views of the placed bank),
-``ctx_bank_route.rst`` (the bank's clock tree, routing and sign-off).
+``ctx_bank_route.rst`` (the bank's clock tree, routing and sign-off) and
+``ctx_bank_route_3.rst`` (the gated port registers and the clock-tree slew).

@@ -1,0 +1,113 @@
+ctx_bank, gated port registers and the clock-tree slew
+======================================================
+
+.. image:: ctx_bank_route_3.png
+
+The RTL at 8066c5d gates the bank port's data registers with 14 more clock
+gates (the request input register, the seven FIFO entries, the four
+response-queue entries, and the response and read-request registers). We
+rebuilt the bank from synthesis through routing, fill, the GDS and a whole
+sign-off run, and mended the clock-tree slew that the own checks had found on
+the routed bank of ``ctx_bank_route_2``.
+
+Clock gates and their trees
+---------------------------
+
+The tree builder gave each of the 16 gates a root buffer and a subtree of its
+own. Counting the sinks behind each gate in the tree stage's database:
+
+==============================  ===========  ===========
+Sinks                           Before       After
+==============================  ===========  ===========
+on the free-running clock       972          80
+behind the root gate            4,648        4,648
+behind the fill gate            518          518
+behind the 14 new gates         --           892
+clock gates                     2            16
+==============================  ===========  ===========
+
+The new branches hold 47 to 73 flops each, so most are one leaf buffer deep
+under their root buffer.
+
+Clock-tree slew
+---------------
+
+In ``ctx_bank_route_2`` every pin over 60 ps at TT sat on three level-three
+nets of the root gate's branch. The five SRAMs are hung on the tree after it
+is built, on the net that feeds their nearest leaf buffer, and each clock pin
+weighs 25 fF. ``clknet_3_0`` took two of them besides its eight leaf buffers,
+and its BUFx12f then reached the far leaf input at 81.4 ps. Each SRAM now gets
+a buffer of its own, of the same cell as the level-three buffer and fed from
+the same net, so its arrival stays one level above the leaves and no leaf
+buffer shares its load.
+
+With the new gates, the fill gate's root buffer (BUFx16f) reached 13 leaf
+buffers over 140 um and left 62.6 ps at the far ones. Asking the tree builder
+for a BUFx24 as every root buffer gave a different tree and 68.8 ps, so the
+tree stage now swaps only the driver of a tree net that spans more than 100
+um for a BUFx24. In the final build that took three nets (107.8, 115.1 and
+103.0 um).
+
+=======================  ==========  ==========  ==========
+Worst tree pin, func     SS (ps)     TT (ps)     FF (ps)
+=======================  ==========  ==========  ==========
+before                   101.5       81.4        72.3
+SRAM buffers alone       72.5        62.6        59.8
+final                    61.8        49.8        45.1
+=======================  ==========  ==========  ==========
+
+The final worst pin is ``clkbuf_leaf_18__06679_/A``, a BUFx6f leaf on the
+root gate's branch. The figures come from the own check's script on the final
+database with the new SPEFs, run before the hand-off views were replaced.
+
+Layout
+------
+
+=================================  ===========  ===========
+Figure                             Before       After
+=================================  ===========  ===========
+logic cells (no fill or taps)      30,372       32,096
+clock buffers                      208          269
+hold buffers behind the tree       1,252        997
+tracks over adjusted capacity      1,027        519
+router violations                  0            0
+setup, layout report, SS (ps)      +36.0        +30.8
+hold, layout report, FF (ps)       +9.7         +14.4
+=================================  ===========  ===========
+
+The tree builder's estimate put the insertion at 190.7 to 200.4 ps at SS and
+the skew at 9.7 ps. The layout was rebuilt three times from the floorplan,
+since every stage reads the settings file, and the tree came out with 216,
+316 and 264 buffers.
+
+Sign-off
+--------
+
+The whole run (``signoff run -j 8 signoff/ctx_bank.toml --record``) ended
+``SIGNOFF FAIL``. Every timing item passed (slack 36 of 36, corners, crossings,
+parasitics), and so did equivalence, LVS and the power grid. Two kinds of
+failure remain::
+
+    FAIL  electrical   12 of 13 items passed, 150 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: req_key[1], req_key[27]
+    ERROR coverage     1 of 2 items passed, 100 s
+            error run: the bench does not build: %Error: tb/thermal_ctx_tests.svh:1676:69: ...
+
+The port buffers were in place after the tree (``9_repair_cts.v``). Repair in
+the global-route stage rebuilt the logic behind ``req_key[1]`` and
+``req_key[27]`` into new cells (``remap1566``, an AO22x1, among them) that
+take the port net directly. That stage needs the port buffers kept, or put
+back after its repair.
+
+The bench did not build, because the testbench files in the work tree were
+being edited during the run. Coverage, mutants, the power and IR-drop items
+(which take the workload's activity) and the gate-level runs did not run, so
+they are unchecked on this layout.
+
+Not done
+--------
+
+The hand-off views of this layout are built in ``build/bank/views_new`` and
+have not replaced ``build/bank/views``, because the run is not clean. The own
+checks (idle power, SLVT share, clock slew through make) were not run on it,
+and the sign-off figures of insertion and port offset are not yet read out.
