@@ -83,10 +83,23 @@ since every stage reads the settings file, and the tree came out with 216,
 Sign-off
 --------
 
-The whole run (``signoff run -j 8 signoff/ctx_bank.toml --record``) ended
-``SIGNOFF FAIL``. Every timing item passed (slack 36 of 36, corners, crossings,
-parasitics), and so did equivalence, LVS and the power grid. Two kinds of
-failure remain::
+The whole run (``signoff run -j 8 signoff/ctx_bank.toml --record``) took 10
+minutes and ended ``SIGNOFF FAIL``, with 21 checks passed. Timing, equivalence,
+LVS, DRC, routing, the power grid and the bench passed.
+
+=================================  ===========  ===========  ==========
+Figure (sign-off)                  Before       After        Limit
+=================================  ===========  ===========  ==========
+setup, func SS                     +48.2 ps     +35.2 ps     0
+hold, func FF                      +9.9 ps      +14.0 ps     0
+insertion at SS (mean)             178.7 ps     189.5 ps     200 ps
+skew over all registers            36.0 ps      32.8 ps
+port registers from the mean       8.8 ps       12.8 ps      30 ps
+clock-pin slew at registers, TT    29.3 ps      33.2 ps      60 ps
+placed cells                       --           32,096
+=================================  ===========  ===========  ==========
+
+Two kinds of failure remain::
 
     FAIL  electrical   12 of 13 items passed, 150 s
             fail port_buffers: 2 ports meet logic with no buffer or pad between: req_key[1], req_key[27]
@@ -99,15 +112,14 @@ the global-route stage rebuilt the logic behind ``req_key[1]`` and
 take the port net directly. That stage needs the port buffers kept, or put
 back after its repair.
 
-The bench did not build, because the testbench files in the work tree were
-being edited during the run. Coverage, mutants, the power and IR-drop items
-(which take the workload's activity) and the gate-level runs did not run, so
-they are unchecked on this layout.
+The testbench files in the work tree were being edited during the run, so
+the bench built for some items and not for others. Coverage, mutants, the
+synthesized netlist's gate-level run, and the power and IR-drop items (which
+take the workload's activity) did not run and are unchecked on this layout.
 
 Not done
 --------
 
 The hand-off views of this layout are built in ``build/bank/views_new`` and
 have not replaced ``build/bank/views``, because the run is not clean. The own
-checks (idle power, SLVT share, clock slew through make) were not run on it,
-and the sign-off figures of insertion and port offset are not yet read out.
+checks (idle power, SLVT share, clock slew through make) were not run on it.

@@ -1,21 +1,22 @@
 name,figure,value
 ctx_bank,bench_busy_end_ns,15518.5
 ctx_bank,bench_busy_start_ns,13918.5
-ctx_bank,bench_hit_latency_cycles,8
+ctx_bank,bench_hit_latency_cycles,9
+ctx_bank,bench_hot_flow_stall_cycles,343
 ctx_bank,bench_idle_end_ns,17432.5
 ctx_bank,bench_idle_start_ns,16432.5
 ctx_bank,bench_lookups_per_cycle,1
 ctx_bank,bench_misses_per_rtt,104.4
+ctx_bank,bench_mixed_lookups_per_cycle,0.904
 ctx_bank,bench_walks,14
-ctx_bank,cell_area_um2,4634.02
+ctx_bank,cell_area_um2,4824.93
 ctx_bank,core_area_um2,19658.5
 ctx_bank,die_area_um2,20281.4
 ctx_bank,excepted_endpoints,0
 ctx_bank,exceptions,2
-ctx_bank,hold_slack_ns,0.009883
+ctx_bank,hold_slack_ns,0.014016
 ctx_bank,period_ns,1
-ctx_bank,power_mw,35.5177
-ctx_bank,setup_slack_ns,0.048175
-ctx_bank,synth_cells,25876
-ctx_bank,timed_endpoints,25960
-ctx_bank,wire_length_um,316012
+ctx_bank,setup_slack_ns,0.035188
+ctx_bank,synth_cells,26418
+ctx_bank,timed_endpoints,25988
+ctx_bank,wire_length_um,327755
