@@ -19,7 +19,7 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_place_5``  840adf7    placement    +19.3     0         +28.4     18         --     5,020
 ``ctx_bank_route_1``     840adf7    routing      +49.9     0         +10.9     760        2      --
 ``ctx_bank_route_2``     840adf7    sign-off     +48.2     0         +9.9      1,027      0      10,684
-``ctx_bank_route_3``     8066c5d    sign-off     +35.2     0         +14.0     519        0      10,795
+``ctx_bank_route_3``     8066c5d    sign-off     +35.2     0         +14.0     519        0      10,794
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
