@@ -55,7 +55,8 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=banks"
+      "+test=banks",
+      "+test=walks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -624,6 +624,7 @@ module thermal_ctx_tb;
       "reset": test_reset();
       "random": test_random();
       "banks": test_banks();
+      "walks": test_walks();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1421,6 +1421,65 @@
     lookup(keys[0]);
   endtask
 
+  task automatic wait_tags(bit [9:0] tags[$], string what);
+    int waited;
+    waited = 0;
+    foreach (tags[position])
+      while (board.is_open(tags[position]) || queued(tags[position])) begin
+        if (waited >= 3000)
+          fail_now($sformatf("%s: tag %0d not answered after 3000 cycles", what, tags[position]));
+        step();
+        waited++;
+      end
+  endtask
+
+  // K's read is held while every other walk of the bank is busy. Another
+  // bucket of K's set and misses of other buckets fill the miss queue, and
+  // then two other keys of K's bucket wait on its read. When the read
+  // returns, the other bucket gets a walk and comes back in one cycle, yet
+  // the two keys must still hit K's bucket without a second read.
+  task automatic keyed_behind_queue(bit [27:0] keys[$], bit [27:0] crowd[$], bit [27:0] other,
+                                    bit [27:0] waiting[$], string what);
+    bit [41:0] address;
+    bit [9:0] tags[$];
+    int unsigned reads_start;
+    int held;
+    address = address_of(keys[0]);
+    reads_start = host.count(address);
+    held = host.held_count();
+    hold_bucket(address);
+    lookup(keys[0]);
+    wait_read(address);
+    foreach (crowd[position]) begin
+      hold_bucket(address_of(crowd[position]));
+      lookup(crowd[position]);
+    end
+    wait_held(held + 1 + crowd.size(), what);
+    host.latency_of[address_of(other)] = 1;
+    lookup(other);
+    foreach (waiting[position]) begin
+      hold_bucket(address_of(waiting[position]));
+      lookup(waiting[position]);
+    end
+    for (int position = 1; position < keys.size(); position++) begin
+      lookup(keys[position]);
+      tags.push_back(tag_counter);
+    end
+    step(20);
+    free_bucket(address, 1);
+    for (int count = 0; count < 400 && (board.is_open(tags[0]) || board.is_open(tags[1])); count++)
+      step();
+    if (board.is_open(tags[0]) || board.is_open(tags[1]))
+      report_error($sformatf("%s: not answered from the returned bucket", what));
+    foreach (crowd[position])
+      free_bucket(address_of(crowd[position]), 1);
+    foreach (waiting[position])
+      free_bucket(address_of(waiting[position]), 1);
+    wait_tags(tags, what);
+    expect_reads(what, address, reads_start, 1);
+    host.latency_of.delete(address_of(other));
+  endtask
+
   // every bank on its own: cached sets, invalidation, waiters and races
   task automatic test_banks();
     localparam int OFFSETS = 16;
@@ -1430,6 +1489,10 @@
     bit [27:0] targets[8][$];
     bit [27:0] marked[2][8][$];
     bit [27:0] beside[8][OFFSETS][$];
+    bit [27:0] crowd[8][$];
+    bit [27:0] crowd_keyed[8][$];
+    bit [27:0] crowd_other[8];
+    bit [27:0] crowd_waiting[8][$];
     bit [27:0] hot[$];
     bit [27:0] keys[$];
     bit [27:0] none[$];
@@ -1473,6 +1536,20 @@
         add_bucket(index_of(bank, 80 + offset, 0), 3, keys);
         beside[bank][offset] = keys;
       end
+      keys = {};
+      add_bucket(index_of(bank, 100, 0), 3, keys);
+      crowd_keyed[bank] = keys;
+      keys = {};
+      add_bucket(index_of(bank, 100, 2), 1, keys);
+      crowd_other[bank] = keys[0];
+      keys = {};
+      for (int count = 0; count < WALKS - 1; count++)
+        add_bucket(index_of(bank, 101 + count, 0), 1, keys);
+      crowd[bank] = keys;
+      keys = {};
+      for (int count = 0; count < 5; count++)
+        add_bucket(index_of(bank, 120 + count, 0), 1, keys);
+      crowd_waiting[bank] = keys;
     end
     commit_table();
 
@@ -1567,10 +1644,233 @@
       wait_quiet();
     end
 
+    // other keys of a bucket waiting behind a full miss queue
+    for (int bank = 0; bank < 8; bank++) begin
+      keyed_behind_queue(crowd_keyed[bank], crowd[bank], crowd_other[bank], crowd_waiting[bank],
+                         $sformatf("bank %0d: other keys behind a full miss queue", bank));
+      wait_quiet();
+    end
+
     // INVALIDATE_KEY and a lookup of the key at each offset from the beat
     for (int bank = 0; bank < 8; bank++)
       for (int offset = 0; offset < OFFSETS; offset++) begin
         invalidate_beside_fill(beside[bank][offset], none, offset);
         wait_quiet();
       end
+  endtask
+
+  // every walk entry of bank 0 in turn, with the walks below it held busy
+  task automatic test_walks();
+    localparam int BESIDE = 3;
+    localparam int LATE = 6;
+    bit [27:0] filler[WALKS][$];
+    bit [27:0] merged[WALKS][$];
+    bit [27:0] misses[WALKS][$];
+    bit [27:0] keyed[WALKS][3][$];
+    bit [27:0] release_keys[WALKS][$];
+    bit [27:0] overflow_keys[WALKS][$];
+    bit [27:0] beside[WALKS][BESIDE][$];
+    bit [27:0] late[WALKS][LATE][$];
+    bit [27:0] crowd[WALKS][$];
+    bit [27:0] crowd_keyed[WALKS][$];
+    bit [27:0] crowd_other[WALKS];
+    bit [27:0] crowd_waiting[WALKS][$];
+    bit [27:0] keys[$];
+    bit [27:0] above[$];
+    bit [27:0] none[$];
+    bit [27:0] hit_key;
+    bit [41:0] address;
+    bit [41:0] overflow;
+    bit [9:0] hit_tag;
+    int unsigned reads_start;
+    int set;
+    int extra;
+
+    watchdog_cycles = 400000;
+    set_table(42'h0_abc0_0000, 5'd16, 28'(random.next()));
+    host.set_latency(20, 40);
+
+    // Entry j uses bucket tag j + 1, and j + 17 for a second bucket of a
+    // set. Set 255 holds the one cached bucket.
+    keys = {};
+    add_bucket(index_of(0, 255, 0), 1, keys);
+    hit_key = keys[0];
+    for (int walk = 0; walk < WALKS; walk++) begin
+      set = 0;
+      keys = {};
+      for (int count = 0; count < 16; count++)
+        add_bucket(index_of(0, set++, walk + 1), 1, keys);
+      filler[walk] = keys;
+      keys = {};
+      add_bucket(index_of(0, set++, walk + 1), 1, keys);
+      merged[walk] = keys;
+      keys = {};
+      for (int count = 0; count < 7; count++)
+        add_bucket(index_of(0, set++, walk + 1), 1, keys);
+      misses[walk] = keys;
+      for (int round = 0; round < 3; round++) begin
+        keys = {};
+        add_bucket(index_of(0, set++, walk + 1), round == 2 ? 3 : 2, keys);
+        keyed[walk][round] = keys;
+      end
+      keys = {};
+      add_bucket(index_of(0, set, walk + 1), 5, keys);
+      add_bucket(index_of(0, set++, walk + 17), 1, keys);
+      release_keys[walk] = keys;
+      keys = {};
+      add_bucket(index_of(0, set, walk + 1), 5, keys);
+      add_bucket(index_of(0, set++, walk + 17), 1, keys);
+      overflow_keys[walk] = keys;
+      for (int offset = 0; offset < BESIDE; offset++) begin
+        keys = {};
+        add_bucket(index_of(0, set++, walk + 1), 3, keys);
+        beside[walk][offset] = keys;
+      end
+      for (int offset = 0; offset < LATE; offset++) begin
+        keys = {};
+        add_bucket(index_of(0, set++, walk + 1), 2, keys);
+        late[walk][offset] = keys;
+      end
+      keys = {};
+      for (int count = 0; count < WALKS - 1 - walk; count++)
+        add_bucket(index_of(0, set++, walk + 1), 1, keys);
+      crowd[walk] = keys;
+      keys = {};
+      add_bucket(index_of(0, set, walk + 1), 3, keys);
+      crowd_keyed[walk] = keys;
+      keys = {};
+      add_bucket(index_of(0, set++, walk + 17), 1, keys);
+      crowd_other[walk] = keys[0];
+      keys = {};
+      for (int count = 0; count < 5; count++)
+        add_bucket(index_of(0, set++, walk + 1), 1, keys);
+      crowd_waiting[walk] = keys;
+    end
+    commit_table();
+    lookup(hit_key);
+    wait_quiet();
+
+    for (int walk = 0; walk < WALKS; walk++) begin
+      // the walks below this one stay busy until the end of the round
+      for (int count = 0; count < walk; count++) begin
+        hold_bucket(address_of(filler[walk][count]));
+        lookup(filler[walk][count]);
+      end
+      wait_held(walk, "walks below the one under test");
+
+      // Five lookups of one key share its read. With every walk busy, seven
+      // queued misses still let a hit through.
+      address = address_of(merged[walk][0]);
+      reads_start = host.count(address);
+      hold_bucket(address);
+      repeat (5)
+        lookup(merged[walk][0]);
+      for (int count = walk; count < WALKS - 1; count++) begin
+        hold_bucket(address_of(filler[walk][count]));
+        lookup(filler[walk][count]);
+      end
+      wait_held(WALKS, "every walk busy");
+      foreach (misses[walk][position])
+        lookup(misses[walk][position]);
+      step(40);
+      lookup(hit_key);
+      hit_tag = tag_counter;
+      for (int count = 0; count < 100 && (board.is_open(hit_tag) || queued(hit_tag)); count++)
+        step();
+      if (board.is_open(hit_tag) || queued(hit_tag))
+        report_error($sformatf("walk %0d: a hit waited behind seven queued misses and a read with four lookups on it",
+                               walk));
+      free_bucket(address, 1);
+      for (int count = walk; count < WALKS - 1; count++)
+        free_bucket(address_of(filler[walk][count]), 1);
+      wait_open(walk, "merged lookups and queued misses");
+      expect_reads($sformatf("walk %0d: five lookups of one uncached key", walk), address,
+                   reads_start, 1);
+
+      // other keys of the bucket wait on its read
+      for (int round = 0; round < 3; round++) begin
+        address = address_of(keyed[walk][round][0]);
+        reads_start = host.count(address);
+        foreach (keyed[walk][round][position])
+          lookup(keyed[walk][round][position]);
+        wait_open(walk, "other keys of one bucket");
+        expect_reads($sformatf("walk %0d: other keys of one uncached bucket", walk), address,
+                     reads_start, 1);
+      end
+
+      // Once the walk has installed its bucket and has no waiters left, the
+      // set is free, so another bucket of the set is cached by its read.
+      // The last walk leaves no walk for that bucket, so it is not tried.
+      if (walk < WALKS - 1) begin
+        overflow = model.path_of[release_keys[walk][4]][1];
+        address = address_of(release_keys[walk][5]);
+        hold_bucket(overflow);
+        lookup(release_keys[walk][4]);
+        wait_read(overflow);
+        step(10);
+        reads_start = host.count(address);
+        for (int round = 0; round < 2; round++) begin
+          lookup(release_keys[walk][5]);
+          wait_open(walk + 1, "another bucket of a set whose walk reads on");
+        end
+        expect_reads($sformatf("walk %0d: another bucket after the install", walk), address,
+                     reads_start, 1);
+        free_bucket(overflow, 1);
+        wait_open(walk, "walk of an overflow key");
+
+        // an overflow walk never holds its set
+        lookup(overflow_keys[walk][0]);
+        wait_open(walk, "primary bucket");
+        overflow = model.path_of[overflow_keys[walk][4]][1];
+        address = address_of(overflow_keys[walk][5]);
+        hold_bucket(overflow);
+        lookup(overflow_keys[walk][4]);
+        wait_read(overflow);
+        reads_start = host.count(address);
+        for (int round = 0; round < 2; round++) begin
+          lookup(overflow_keys[walk][5]);
+          wait_open(walk + 1, "another bucket of a set with an overflow walk");
+        end
+        expect_reads($sformatf("walk %0d: another bucket beside an overflow walk", walk), address,
+                     reads_start, 1);
+        free_bucket(overflow, 1);
+        wait_open(walk, "overflow walk");
+      end
+
+      // invalidation beside the beat, with the next two walks busy
+      extra = WALKS - 1 - walk < 2 ? WALKS - 1 - walk : 2;
+      above = {};
+      for (int count = 0; count < extra; count++)
+        above.push_back(filler[walk][WALKS - 1 + count]);
+      for (int offset = 0; offset < BESIDE; offset++) begin
+        invalidate_beside_fill(beside[walk][offset], offset == 0 ? above : none, offset + 8);
+        wait_open(walk + extra, "invalidation beside a beat");
+      end
+      foreach (above[position])
+        free_bucket(address_of(above[position]), 1);
+      wait_open(walk, "walks above the one under test");
+
+      // another key of the bucket arrives as the beat is installed
+      for (int offset = 0; offset < LATE; offset++) begin
+        address = address_of(late[walk][offset][0]);
+        hold_bucket(address);
+        lookup(late[walk][offset][0]);
+        wait_read(address);
+        reads_start = host.count(address);
+        free_bucket(address, 12);
+        step(offset + 4);
+        lookup(late[walk][offset][1]);
+        wait_open(walk, "another key as the beat arrives");
+        expect_reads($sformatf("walk %0d: another key as the beat arrives", walk), address,
+                     reads_start, 0);
+      end
+
+      keyed_behind_queue(crowd_keyed[walk], crowd[walk], crowd_other[walk], crowd_waiting[walk],
+                         $sformatf("walk %0d: other keys behind a full miss queue", walk));
+      wait_open(walk, "other keys behind a full miss queue");
+
+      for (int count = 0; count < walk; count++)
+        free_bucket(address_of(filler[walk][count]), 1);
+      wait_quiet();
+    end
   endtask
