@@ -2,12 +2,14 @@
 
 source flow/ctx_bank/load.tcl
 source flow/ctx_bank/timing.tcl
+source flow/common/port_buffers.tcl
 
 estimate_parasitics -placement
 read_sdc_with_tree
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 detailed_placement
 check_placement -verbose
 

@@ -43,6 +43,9 @@ set clock_long_net_buffer BUFx24_ASAP7_75t_SL
 set setup_margin 10
 set hold_margin 15
 
+# A port that switches keeps a buffer of its own through every repair.
+set port_buffer BUFx4_ASAP7_75t_R
+
 # global route
 # The congestion map is horizontal: M2, M4 and M6 at the mouth of the second
 # SRAM channel and in the band above it, where the fill beat runs west to the
