@@ -9,14 +9,15 @@ ctx_bank,bench_lookups_per_cycle,1
 ctx_bank,bench_misses_per_rtt,104.4
 ctx_bank,bench_mixed_lookups_per_cycle,0.904
 ctx_bank,bench_walks,14
-ctx_bank,cell_area_um2,4824.93
+ctx_bank,cell_area_um2,4825.13
 ctx_bank,core_area_um2,19658.5
 ctx_bank,die_area_um2,20281.4
 ctx_bank,excepted_endpoints,0
 ctx_bank,exceptions,2
-ctx_bank,hold_slack_ns,0.014016
+ctx_bank,hold_slack_ns,0.013951
 ctx_bank,period_ns,1
-ctx_bank,setup_slack_ns,0.035188
+ctx_bank,power_mw,33.9386
+ctx_bank,setup_slack_ns,0.037812
 ctx_bank,synth_cells,26418
 ctx_bank,timed_endpoints,25988
-ctx_bank,wire_length_um,327755
+ctx_bank,wire_length_um,327732
