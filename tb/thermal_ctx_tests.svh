@@ -1438,8 +1438,8 @@
   // then two other keys of K's bucket wait on its read. When the read
   // returns, the other bucket gets a walk and comes back in one cycle, yet
   // the two keys must still hit K's bucket without a second read.
-  task automatic keyed_behind_queue(bit [27:0] keys[$], bit [27:0] crowd[$], bit [27:0] other,
-                                    bit [27:0] waiting[$], string what);
+  task automatic keyed_behind_queue(bit [27:0] keys[$], bit [27:0] below[$], bit [27:0] crowd[$],
+                                    bit [27:0] other, bit [27:0] waiting[$], string what);
     bit [41:0] address;
     bit [9:0] tags[$];
     int unsigned reads_start;
@@ -1447,6 +1447,10 @@
     address = address_of(keys[0]);
     reads_start = host.count(address);
     held = host.held_count();
+    foreach (below[position]) begin
+      hold_bucket(address_of(below[position]));
+      lookup(below[position]);
+    end
     hold_bucket(address);
     lookup(keys[0]);
     wait_read(address);
@@ -1454,7 +1458,7 @@
       hold_bucket(address_of(crowd[position]));
       lookup(crowd[position]);
     end
-    wait_held(held + 1 + crowd.size(), what);
+    wait_held(held + below.size() + 1 + crowd.size(), what);
     host.latency_of[address_of(other)] = 1;
     lookup(other);
     foreach (waiting[position]) begin
@@ -1471,6 +1475,8 @@
       step();
     if (board.is_open(tags[0]) || board.is_open(tags[1]))
       report_error($sformatf("%s: not answered from the returned bucket", what));
+    foreach (below[position])
+      free_bucket(address_of(below[position]), 1);
     foreach (crowd[position])
       free_bucket(address_of(crowd[position]), 1);
     foreach (waiting[position])
@@ -1489,10 +1495,6 @@
     bit [27:0] targets[8][$];
     bit [27:0] marked[2][8][$];
     bit [27:0] beside[8][OFFSETS][$];
-    bit [27:0] crowd[8][$];
-    bit [27:0] crowd_keyed[8][$];
-    bit [27:0] crowd_other[8];
-    bit [27:0] crowd_waiting[8][$];
     bit [27:0] hot[$];
     bit [27:0] keys[$];
     bit [27:0] none[$];
@@ -1536,20 +1538,6 @@
         add_bucket(index_of(bank, 80 + offset, 0), 3, keys);
         beside[bank][offset] = keys;
       end
-      keys = {};
-      add_bucket(index_of(bank, 100, 0), 3, keys);
-      crowd_keyed[bank] = keys;
-      keys = {};
-      add_bucket(index_of(bank, 100, 2), 1, keys);
-      crowd_other[bank] = keys[0];
-      keys = {};
-      for (int count = 0; count < WALKS - 1; count++)
-        add_bucket(index_of(bank, 101 + count, 0), 1, keys);
-      crowd[bank] = keys;
-      keys = {};
-      for (int count = 0; count < 5; count++)
-        add_bucket(index_of(bank, 120 + count, 0), 1, keys);
-      crowd_waiting[bank] = keys;
     end
     commit_table();
 
@@ -1644,17 +1632,153 @@
       wait_quiet();
     end
 
-    // other keys of a bucket waiting behind a full miss queue
-    for (int bank = 0; bank < 8; bank++) begin
-      keyed_behind_queue(crowd_keyed[bank], crowd[bank], crowd_other[bank], crowd_waiting[bank],
-                         $sformatf("bank %0d: other keys behind a full miss queue", bank));
-      wait_quiet();
-    end
-
     // INVALIDATE_KEY and a lookup of the key at each offset from the beat
     for (int bank = 0; bank < 8; bank++)
       for (int offset = 0; offset < OFFSETS; offset++) begin
         invalidate_beside_fill(beside[bank][offset], none, offset);
+        wait_quiet();
+      end
+
+    banks_every_walk();
+  endtask
+
+  // every walk entry of every bank, in a table of its own
+  task automatic banks_every_walk();
+    bit [27:0] hot[8][$];
+    bit [27:0] finished[8][$];
+    bit [27:0] keyed[8][WALKS][$];
+    bit [27:0] beside[8][WALKS][2][$];
+    bit [27:0] filler[8][$];
+    bit [27:0] crowd[8][WALKS][$];
+    bit [27:0] crowd_keyed[8][WALKS][$];
+    bit [27:0] crowd_other[8][WALKS];
+    bit [27:0] crowd_waiting[8][WALKS][$];
+    bit [27:0] keys[$];
+    bit [27:0] below[$];
+    bit [27:0] after[$];
+    bit [27:0] none[$];
+    int unsigned reads_start[$];
+
+    set_table(42'h0_bcd0_0000, 5'd16, 28'(random.next()));
+    host.set_latency(20, 40);
+    for (int bank = 0; bank < 8; bank++) begin
+      keys = {};
+      for (int count = 0; count < 32; count++)
+        add_bucket(index_of(bank, 200 + count, 0), 1, keys);
+      hot[bank] = keys;
+      keys = {};
+      for (int count = 0; count < WALKS; count++)
+        add_bucket(index_of(bank, count, 0), 1, keys);
+      finished[bank] = keys;
+      keys = {};
+      for (int count = 0; count < WALKS - 1; count++)
+        add_bucket(index_of(bank, 64 + count, 0), 1, keys);
+      filler[bank] = keys;
+      for (int walk = 0; walk < WALKS; walk++) begin
+        keys = {};
+        add_bucket(index_of(bank, 16 + walk, 0), 2, keys);
+        keyed[bank][walk] = keys;
+        for (int offset = 0; offset < 2; offset++) begin
+          keys = {};
+          add_bucket(index_of(bank, 32 + 2 * walk + offset, 0), 3, keys);
+          beside[bank][walk][offset] = keys;
+        end
+        keys = {};
+        for (int count = 0; count < WALKS - 1; count++)
+          add_bucket(index_of(bank, 100 + count, walk + 1), 1, keys);
+        crowd[bank][walk] = keys;
+        keys = {};
+        add_bucket(index_of(bank, 113, walk + 1), 3, keys);
+        crowd_keyed[bank][walk] = keys;
+        keys = {};
+        add_bucket(index_of(bank, 113, walk + 17), 1, keys);
+        crowd_other[bank][walk] = keys[0];
+        keys = {};
+        for (int count = 0; count < 5; count++)
+          add_bucket(index_of(bank, 114 + count, walk + 1), 1, keys);
+        crowd_waiting[bank][walk] = keys;
+      end
+    end
+    commit_table();
+    for (int bank = 0; bank < 8; bank++) begin
+      keys = hot[bank];
+      warm(keys);
+    end
+
+    // every walk finished with its answer behind a full response path
+    for (int bank = 0; bank < 8; bank++) begin
+      driver.rsp_hold = 1;
+      foreach (finished[bank][position])
+        lookup(finished[bank][position]);
+      foreach (hot[bank][position])
+        lookup(hot[bank][position]);
+      step(80);
+      foreach (finished[bank][position])
+        set_frame(finished[bank][position], new_frame());
+      invalidate_stale();
+      step(30);
+      driver.rsp_hold = 0;
+      wait_invalidations();
+      foreach (finished[bank][position])
+        lookup(finished[bank][position]);
+      wait_quiet();
+    end
+
+    // A waiter of another key on every walk. The reads come back one at a
+    // time, so waiters held back by the full miss queue still find their
+    // walks reading.
+    for (int bank = 0; bank < 8; bank++) begin
+      reads_start = {};
+      for (int walk = 0; walk < WALKS; walk++) begin
+        reads_start.push_back(host.count(address_of(keyed[bank][walk][0])));
+        hold_bucket(address_of(keyed[bank][walk][0]));
+        lookup(keyed[bank][walk][0]);
+      end
+      wait_held(WALKS, "a walk for every bucket");
+      for (int walk = 0; walk < WALKS; walk++)
+        lookup(keyed[bank][walk][1]);
+      step(30);
+      for (int walk = 0; walk < WALKS; walk++) begin
+        free_bucket(address_of(keyed[bank][walk][0]), 1);
+        step(25);
+      end
+      wait_quiet();
+      for (int walk = 0; walk < WALKS; walk++)
+        expect_reads($sformatf("bank %0d walk %0d: another key of one uncached bucket", bank, walk),
+                     address_of(keyed[bank][walk][0]), reads_start[walk], 1);
+    end
+
+    // invalidation beside the beat on every walk, the walks below held busy
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int walk = 0; walk < WALKS; walk++) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          invalidate_beside_fill(beside[bank][walk][offset], none, 9 + offset);
+          wait_open(walk, "invalidation beside a beat");
+        end
+        if (walk < WALKS - 1) begin
+          hold_bucket(address_of(filler[bank][walk]));
+          lookup(filler[bank][walk]);
+          wait_held(walk + 1, "walks below the one under test");
+        end
+      end
+      foreach (filler[bank][position])
+        free_bucket(address_of(filler[bank][position]), 1);
+      wait_quiet();
+    end
+
+    // other keys behind a full miss queue, on every walk
+    for (int bank = 0; bank < 8; bank++)
+      for (int walk = 0; walk < WALKS; walk++) begin
+        below = {};
+        after = {};
+        foreach (crowd[bank][walk][position])
+          if (position < walk)
+            below.push_back(crowd[bank][walk][position]);
+          else
+            after.push_back(crowd[bank][walk][position]);
+        keyed_behind_queue(crowd_keyed[bank][walk], below, after, crowd_other[bank][walk],
+                           crowd_waiting[bank][walk],
+                           $sformatf("bank %0d walk %0d: other keys behind a full miss queue", bank, walk));
         wait_quiet();
       end
   endtask
@@ -1865,7 +1989,7 @@
                      reads_start, 0);
       end
 
-      keyed_behind_queue(crowd_keyed[walk], crowd[walk], crowd_other[walk], crowd_waiting[walk],
+      keyed_behind_queue(crowd_keyed[walk], none, crowd[walk], crowd_other[walk], crowd_waiting[walk],
                          $sformatf("walk %0d: other keys behind a full miss queue", walk));
       wait_open(walk, "other keys behind a full miss queue");
 
