@@ -37,9 +37,11 @@ TOP_LEFS := $(TOP_CELL_LEFS) $(TOP_BANK_LEF)
 # that the bank's flow can write the same views again without moving the top.
 TOP_BANK_VIEW_FILES := $(foreach view,ctx_bank.lef ctx_bank_slow.lib ctx_bank_typical.lib ctx_bank_fast.lib \
 	$(if $(TOP_BANK_ROUTED),ctx_bank.gds),$(TOP_BANK)/$(view))
-$(TOP_BANK)/%: $(TOP_BANK_SOURCE)/% top-bank-sync
+# The bank's own views are never a prerequisite, so that the top's targets
+# cannot start the bank's flow.
+$(TOP_BANK)/%: $(if $(TOP_BANK_ROUTED),,$(TOP_BANK_SOURCE)/%) top-bank-sync
 	@mkdir -p $(@D)
-	cmp -s $< $@ || cp $< $@
+	cmp -s $(TOP_BANK_SOURCE)/$* $@ || cp $(TOP_BANK_SOURCE)/$* $@
 
 # cells barred from use, as in the bank
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \

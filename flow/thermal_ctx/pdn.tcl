@@ -29,8 +29,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # banks
 # Each M9 strap drops to the bank's M6 straps of its own net through a via
-# stack. The stack is as wide as the strap, so it takes a few M7 tracks and
-# leaves the rest of M7 over the bank free for signals.
+# stack as wide as the strap. Stacks of four cuts a row left the banks' own
+# current 3.4% of drop at the top, against its 2.0% share. The full stacks
+# take about a quarter of the M7 tracks over a bank, where M7 is little used.
 #
 # The M8 straps over a bank run in the gaps between its M6 supply pairs, one
 # gap in three, so that no M8 strap of one net sits over an M6 strap of the
@@ -74,7 +75,7 @@ foreach orientation {R0 MX} {
         -voltage_domains CORE -grid_over_boundary
     add_pdn_stripe -grid bank_$orientation -layer M8 -width $mesh_width \
         -spacing [expr {$pair_pitch - $mesh_width}] -pitch $mesh_pitch -offset $offset
-    add_pdn_connect -grid bank_$orientation -layers {M6 M9} -cut_pitch 0.114 -max_columns 4 -min_width_layers {M7 M8}
+    add_pdn_connect -grid bank_$orientation -layers {M6 M9} -cut_pitch 0.114
     add_pdn_connect -grid bank_$orientation -layers {M8 M9} -cut_pitch 0.114
 }
 
