@@ -19,7 +19,11 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_place_5``  840adf7    placement    +19.3     0         +28.4     18         --     5,020
 ``ctx_bank_route_1``     840adf7    routing      +49.9     0         +10.9     760        2      --
 ``ctx_bank_route_2``     840adf7    sign-off     +48.2     0         +9.9      1,027      0      10,684
+``thermal_ctx_route_1``  8066c5d    routing      +49.3     0         +12.8     81         0      5,731
+``thermal_ctx_route_2``  8066c5d    sign-off     +54.1     0         +13.1     80         0      5,731
+``thermal_ctx_route_3``  8066c5d    routing      +32.3     0         +11.7     89         0      5,812
 ``ctx_bank_route_3``     8066c5d    sign-off     +35.2     0         +14.0     519        0      10,794
+``ctx_bank_route_4``     d9a1d8b    sign-off     +37.8     0         +14.0     519        0      10,794
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -33,5 +37,9 @@ router's violation count as DRC.
 Records: ``ctx_bank_synth_1.rst`` (first synthesis and the bank's size) and
 ``ctx_bank_place.rst`` (both placements), ``thermal_ctx_place.rst`` (the
 top's unit placement and its first placement with views of the placed bank),
-``ctx_bank_route.rst`` (the bank's clock tree, routing and sign-off) and
-``ctx_bank_route_3.rst`` (the gated port registers and the clock-tree slew).
+``ctx_bank_route.rst`` (the bank's clock tree, routing and sign-off),
+``ctx_bank_route_3.rst`` (the gated port registers, the clock-tree slew, and run 4, the bank's passing sign-off with the port buffers put back)
+and ``thermal_ctx_route.rst`` (the top's clock tree, routing and sign-off).
+The top's routed runs give setup and hold from sign-off's timing checks,
+their overflow as the bank's runs do, and the router's violation count as
+DRC.

@@ -117,9 +117,54 @@ the bench built for some items and not for others. Coverage, mutants, the
 synthesized netlist's gate-level run, and the power and IR-drop items (which
 take the workload's activity) did not run and are unchecked on this layout.
 
-Not done
---------
+Port buffers and the passing run
+--------------------------------
 
-The hand-off views of this layout are built in ``build/bank/views_new`` and
-have not replaced ``build/bank/views``, because the run is not clean. The own
-checks (idle power, SLVT share, clock slew through make) were not run on it.
+The proc that puts a buffer back at any bare port, which the top already
+used, moved to ``flow/common/port_buffers.tcl``, and the bank now calls it
+after the repair behind the tree and after the repair at global route. In the
+rebuild at eeb833b it buffered ``req_key[1]`` and ``req_key[27]`` again and
+nothing else. The views of this layout were then written to
+``build/bank/views`` by ``make bank-views``.
+
+The whole run at eeb833b, from a clean checkout of the commit so that it read
+the committed testbench, failed only on pending rows under which nothing
+failed any more. With those rows taken out (d9a1d8b) the run passed::
+
+    PASS  slack        36 of 36 items passed, 125 s
+    PASS  gatesim      24 of 24 items passed, 763 s
+    PASS  power        3 of 3 items passed, 780 s
+    PASS  mutants      2 of 2 items passed, 820 s
+    PASS  ir           2 of 2 items passed, 847 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ctx_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+========================================  ==============
+Figure (sign-off, d9a1d8b)                Value
+========================================  ==============
+setup, func, SS / TT / FF                 +37.8 / +133.7 / +177.6 ps
+hold, func, FF / TT / SS                  +14.0 / +26.8 / +40.6 ps
+insertion at SS (mean)                    189.5 ps
+skew over all registers                   32.4 ps
+port registers from the mean              12.7 ps
+mutants caught, all / control             93.3% / 100%
+static IR drop                            0.15%
+power at TT, of which SRAMs               33.9 mW, 27.6 mW
+DRC violations                            0
+========================================  ==============
+
+The own checks then ran on these views with the top's routed database
+(``make checks-power checks-clock-slew checks-slvt checks-flat``):
+
+========================================  =================  =================  =========
+Check                                     Before             After              Limit
+========================================  =================  =================  =========
+idle power, share of full load            20.9%              9.1%               15%
+worst clock-tree pin at TT, bank          81.4 ps            49.3 ps            60 ps
+SLVT share, bank / top                    3.5% / 20.2%       3.0% / 19.2%       25%
+flat setup / hold, both levels            +46.7 / +10.3 ps   +35.7 / +10.5 ps   0
+========================================  =================  =================  =========
+
+In the idle window the standard cells draw 7.08 mW against 77.49 mW under
+full load. At SS the bank's worst tree pin is 61.1 ps, measured only, since
+the specification limits clock slew at the typical corner alone.
