@@ -390,13 +390,4 @@ module bank_port
 
   assign core_enable = busy_q | in_valid_q | fill_pending | core_reset_q | clear_q;
 
-  // credit protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(req_valid && in_valid_q && !bypass && !in_moves));
-      assert (!(enqueue && !dequeue && queue_count_q == 3'(RQ_DEPTH)));
-      assert (!(pipe_push && walk_push));
-    end
-  end
-
 endmodule

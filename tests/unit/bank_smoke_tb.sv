@@ -94,6 +94,12 @@ module bank_smoke_tb;
         fail("miss with the miss queue full");
       if (dut.u_walker.held_q > BANK_MISS_QUEUE)
         fail("more misses held than the miss queue has entries");
+      if (req_valid && dut.u_port.in_valid_q && !dut.u_port.bypass && !dut.u_port.in_moves)
+        fail("request arrived with no credit for it");
+      if (dut.u_port.enqueue && !dut.u_port.dequeue && dut.u_port.queue_count_q == 3'(BANK_RSP_QUEUE))
+        fail("response queue overflow");
+      if (dut.u_port.pipe_push && dut.u_port.walk_push)
+        fail("pipeline result and walk outcome in one cycle");
     end
   end
 
