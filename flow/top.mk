@@ -148,8 +148,10 @@ $(TOP_OUT)/12_final.def: $(TOP_OUT)/11_detail_route.def flow/thermal_ctx/fill.tc
 TOP_FINAL := $(TOP_OUT)/12_final
 
 # GDS, with the kit's cell layouts and the bank's routed GDS merged in as
-# instances (the SRAMs inside the banks are empty cells in the bank's GDS)
-$(TOP_OUT)/thermal_ctx.gds: $(TOP_FINAL).def $(TOP_BANK_GDS) flow/thermal_ctx/stream_gds.py
+# instances (the SRAMs inside the banks are empty cells in the bank's GDS).
+# It takes every view of the bank, so that sign-off reads the typical view
+# that goes with the layout too.
+$(TOP_OUT)/thermal_ctx.gds: $(TOP_FINAL).def $(TOP_BANK_VIEW_FILES) flow/thermal_ctx/stream_gds.py
 	set -o pipefail; klayout -zz -r flow/thermal_ctx/stream_gds.py -rd def=$< -rd out=$@ \
 	  -rd lyt=$(TOP_ASAP7)/KLayout/asap7.lyt -rd lefs="$(abspath $(TOP_LEFS))" \
 	  -rd cells="$(foreach vt,R L SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \

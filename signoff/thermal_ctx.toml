@@ -65,6 +65,9 @@ reason = "every read is a single beat, so every beat is the last"
 # cells), or 1.6 W/mm2 over 0.22 mm2, so a 50 um pitch gives 90 VDD bumps of
 # about 6 mA each. The drop analysis of the routed top confirms the pitch.
 [power]
+# Each bank draws what its own sign-off run measured on the workload, since
+# its Liberty view carries no power.
+macro_mw.ctx_bank = 35.52
 sources.VDD = [
   ["M9", 10.978, 20.3], ["M9", 10.978, 26.3], ["M9", 10.978, 32.3],
   ["M9", 60.978, 20.3], ["M9", 60.978, 26.3], ["M9", 60.978, 32.3],
