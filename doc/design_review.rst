@@ -10,8 +10,10 @@ plan added six cases on the miss and invalidation protocol (S1 to S6).
 Every fix below is in the Thermal-CTX specification and the Thermal-CTX
 interface document. The two protocol models named in the last column have been
 run on the rules as built and pass, as the specification's Protocol model
-check section records. The other tests and runs in that column are those
-planned to show each finding.
+check section records. Every testbench run in that column passes on the RTL
+frozen at bf58252, the four-state reset simulation and the scan chain and
+floorplan checks pass, and the layout runs named there are recorded with the
+runs (first bank placement and first top global route).
 
 .. list-table::
    :header-rows: 1

@@ -43,3 +43,6 @@ and ``thermal_ctx_route.rst`` (the top's clock tree, routing and sign-off).
 The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
 DRC.
+
+The RTL freeze, with the reasons for the last RTL changes, is in
+``rtl_freeze.rst``.
