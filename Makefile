@@ -24,7 +24,7 @@ clean:
 SIGNOFF_JOBS ?= 8
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test lock-check function-top function-bank
+.PHONY: test lock-check function-top function-bank restamp
 test:
 	scripts/run_tests.sh lock-check function-top function-bank bank-ci top-ci
 
@@ -41,3 +41,8 @@ function-bank:
 # then the project's own checks across both levels
 signoff:
 	scripts/run_tests.sh bank-signoff top-signoff checks
+
+# After a fresh checkout beside a kept build folder: date unchanged sources by
+# their last commit, so that only stages whose inputs' content changed are redone
+restamp:
+	scripts/restamp.sh
