@@ -27,15 +27,15 @@ repair then needed 1,579 buffers, most of them on the write data. Each SRAM
 now hangs on the net that feeds that leaf buffer, one level up, which
 brought it to 1,252.
 
-==============================  =========  ============
-Figure (sign-off)               Value      Limit
-==============================  =========  ============
-insertion at SS (mean)          178.7 ps   200 ps
-insertion at TT, FF (mean)      134.6, 111.9 ps
+==============================  ===========  ============
+Figure (sign-off)               Value        Limit
+==============================  ===========  ============
+insertion at SS (mean)          178.7 ps     200 ps
+insertion at TT, FF (mean)      134.6, 111.  9 ps
 skew over all registers         36.0 ps
-port registers from the mean    8.8 ps     30 ps
-clock-pin slew at TT            29.3 ps    60 ps
-==============================  =========  ============
+port registers from the mean    8.8 ps       30 ps
+clock-pin slew at TT            29.3 ps      60 ps
+==============================  ===========  ============
 
 Routing
 -------

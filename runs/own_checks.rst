@@ -34,14 +34,14 @@ bank's SPEF is read once for each of the eight instances. Each mode (func,
 shift) and corner (SS, FF) is timed in a session of its own with the top's
 constraints, clocks propagated through both levels.
 
-====  ======  ==========  =========
-Mode  Corner  Setup (ps)  Hold (ps)
-====  ======  ==========  =========
-func  SS      +46.7       +10.3
-func  FF      +206.9      +11.0
-shift SS      +7458.8     +10.3
-shift FF      +7656.6     +11.0
-====  ======  ==========  =========
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      +46.7       +10.3
+func   FF      +206.9      +11.0
+shift  SS      +7458.8     +10.3
+shift  FF      +7656.6     +11.0
+=====  ======  ==========  =========
 
 The worst setup path runs from the AXI address register in the top to
 ``m_axi_araddr[12]``, and the worst hold path from ``lk_req_key[16]`` to the

@@ -60,14 +60,14 @@ of them nets into or over the banks that it judged open to switching
 neighbours (RSZ-9972, 10,160 nets). No limit of the sign-off asks for that. We
 turned that repair off in the layout tool's settings, and it then buffered 28 nets:
 
-================================  ===========  ===========
-Global route, after repair        before       after
-================================  ===========  ===========
-buffers from electrical repair    11,641       28
-overflow (tracks, over reserve)   137          81
-setup WNS (global-route estimate) +8.7 ps      +4.9 ps
-hold WNS                          +14.8 ps     +15.0 ps
-================================  ===========  ===========
+=================================  ===========  ===========
+Global route, after repair         before       after
+=================================  ===========  ===========
+buffers from electrical repair     11,641       28
+overflow (tracks, over reserve)    137          81
+setup WNS (global-route estimate)  +8.7 ps      +4.9 ps
+hold WNS                           +14.8 ps     +15.0 ps
+=================================  ===========  ===========
 
 Port buffer
 -----------
@@ -254,5 +254,21 @@ At the time of writing, every check that had ended passed except the drop::
             fail drop/VDD: 2.5273 % (at most 2), 17.7 mV at u_bank3 (642.204, 60.864)
             fail drop/VSS: 2.8359 % (at most 2), 19.9 mV at u_bank2 (457.914, 60.48)
 
-DRC, routing, levels, goals and record had not ended; they are not judged
-here.
+The run then ended::
+
+    PASS  routing      6 of 6 items passed, 2208 s
+    FAIL  drc          3 of 6 items passed, 2674 s
+            fail rule/M7.W.2: 706 of 'Max. horizontal width of M7 : 640nm' at (385.98, 78.14) ...
+            fail rule/V6.S.1-2-3: 7331 of 'Min. spacing between V6 : 45nm' at (385.50, 86.78) ...
+            fail rule/V7.M7.EN.1: 102 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL thermal_ctx (not signed off): 25 passed; failed: gatesim, drc, record; open: ir, levels
+
+The gate-level item failed only on its stale pending row, and record only
+because the top has no recorded row. The deck ran on 459 of the die's 2,294
+windows, other than those of the earlier check, and found two more rules
+broken in the grid's via stacks of the spine. The levels check failed
+because the top merged its own copy of the bank's GDS, written before the
+bank's passing run. The next run takes the views of that passing run, widens
+the via pitch and the M7 pads of the stacks, and looks again at the drop.
