@@ -38,7 +38,9 @@ The die is 731.484 x 302.670 um. The lookup port (``lk_*``), ``clk`` and
 chains and of ``u_bank0`` and ``u_bank4`` are on the west edge, the other
 banks' scan pins on the east edge. Signals use M1 to M7. M8 and M9 carry
 the supply mesh, which the integrator feeds at bump sites on M9 with a pitch
-of 50 um for each rail.
+of 50 um for each rail, on a checkerboard with the VSS bumps 25 um from the
+VDD bumps in x and y. Each bump is taken as a 16 um pad that joins every M9
+strap of its net under it.
 
 Clock and reset
 ---------------

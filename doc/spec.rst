@@ -756,6 +756,25 @@ M7 signal tracks. The top is fed at modeled bump sites on M9, at a fixed pitch
 for each rail, and never over all its straps at once, which would hide the
 drop.
 
+The M9 straps are 1.96 um wide and come in VDD and VSS pairs every 6.144 um,
+which is a thirtieth of the bank step, so every bank has one pair astride its
+middle. That matters because the drop analysis draws a bank's whole current at
+the middle of each of its M6 supply pins, and a bank's M6 strap (0.288 um) has
+about 1.3 ohm per um. With the nearest stack 5.6 um from the middle, as in the
+first grid, that strap alone cost about 7 mV. Over a bank the M8 straps (1.6 um)
+fill every gap between the bank's M6 supply pairs, the two nets in turn, and
+each M9 strap drops to every M6 strap of its net through a stack of at most six
+columns of square cuts. Wider stacks break the M7 width limit (640 nm across),
+and the kit's bar-shaped V6 cuts for wide straps stand closer than its V6
+spacing rule.
+
+The bumps stand on a checkerboard centred on the die. Each rail has a bump
+every 50 um in both directions, and the VSS bumps sit 25 um from the VDD bumps
+in x and y, so the die has 90 VDD and 70 VSS bumps. A bump is a 16 um pad that
+joins every M9 strap of its net wholly under it (two or three). The sign-off
+configuration feeds each such strap at three points 6 um apart, and
+scripts/bump_sources.py writes those points from the grid's DEF.
+
 Static drop is shared out between the levels because their drops add. The
 bank is allowed 1.0% and the top 2.0%, which together make the 3% per rail of
 the specification. The SRAM power used for the drop is 4 mW per 256x128 and

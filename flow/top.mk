@@ -7,9 +7,10 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 TOP_SDC := constraints/thermal_ctx/func.sdc
 TOP_SDC_ALL := $(wildcard constraints/thermal_ctx/*.sdc)
 
-# Every run of the top takes four threads, so that it repeats exactly and
-# leaves the other cores to the bank.
-TOP_THREADS := 4
+# Every run of the top takes a fixed number of threads, so that it repeats
+# exactly: four for synthesis and equivalence, eight for layout.
+TOP_SYNTH_THREADS := 4
+TOP_THREADS := 8
 $(TOP_OUT)/%: LAYOUT_THREADS := $(TOP_THREADS)
 
 # libraries at the slow corner
@@ -68,7 +69,7 @@ $(TOP_OUT)/bank_views/ctx_bank.lef: $(BANK_OUT)/7_repair_timing.def flow/thermal
 # synthesis of the top's own logic, with the bank as a black box
 $(TOP_OUT)/synth/thermal_ctx.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl
 	@mkdir -p $(TOP_OUT)/synth $(TOP_LOGS)
-	set -o pipefail; SYNTH_THREADS=$(TOP_THREADS) SYNTH_TOP=thermal_ctx SYNTH_OUT=$(TOP_OUT)/synth \
+	set -o pipefail; SYNTH_THREADS=$(TOP_SYNTH_THREADS) SYNTH_TOP=thermal_ctx SYNTH_OUT=$(TOP_OUT)/synth \
 	SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=ctx_bank SYNTH_SDC=$(TOP_SDC) PLATFORM_DIR=$(TOP_ASAP7) \
 	SYNTH_LIBS="$(call top_cell_libs,$(TOP_SYNTH_VT))" \
 	SYNTH_LEFS="$(TOP_CELL_LEFS)" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
@@ -182,7 +183,7 @@ $(TOP_OUT)/thermal_ctx_routed.png: $(TOP_FINAL).def flow/thermal_ctx/picture.tcl
 # equivalence of the placed netlist with the RTL, scan_en held low and the banks boxed
 $(TOP_OUT)/equiv.ok: $(TOP_OUT)/4_place.def $(TOP_RTL)
 	@mkdir -p $(TOP_LOGS)
-	set -o pipefail; EQUIV_THREADS=$(TOP_THREADS) $(EQUIVALENCE) $(TOP_OUT)/equiv thermal_ctx \
+	set -o pipefail; EQUIV_THREADS=$(TOP_SYNTH_THREADS) $(EQUIVALENCE) $(TOP_OUT)/equiv thermal_ctx \
 	  $(TOP_OUT)/4_place.v $(TOP_OUT)/synth/stages "$(call top_cell_libs,$(TOP_LAYOUT_VT))" "$(TOP_RTL)" ctx_bank \
 	  2>&1 | tee $(TOP_LOGS)/equiv.log
 	touch $@
@@ -195,7 +196,18 @@ top-early: $(TOP_OUT)/4_place.def $(TOP_BANK_VIEW_FILES)
 top-early-synth: $(TOP_OUT)/synth/thermal_ctx.v $(TOP_BANK_VIEW_FILES)
 	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/synth/thermal_ctx.v --out $(TOP_OUT)/early_synth
 
-.PHONY: top-cts top-route top-final top-gds top-routed-report
+# The sign-off configuration's bump sources sit on the M9 straps, so they are
+# written again from the grid whenever it changes.
+top-bumps: $(TOP_OUT)/2_pdn.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< signoff/thermal_ctx.toml
+	signoff validate signoff/thermal_ctx.toml
+
+# the whole sign-off of the top, after the bank's own run, which its levels
+# check reads
+top-signoff: $(TOP_OUT)/thermal_ctx.gds $(TOP_BANK_VIEW_FILES)
+	signoff run -j 8 signoff/thermal_ctx.toml --out $(TOP_OUT)/signoff
+
+.PHONY: top-cts top-route top-final top-gds top-routed-report top-signoff top-bumps
 .PHONY: top-bank-sync top-equiv top-early-synth top-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
 top-synth: $(TOP_OUT)/synth/thermal_ctx.v
 top-floorplan: $(TOP_OUT)/2_pdn.def

@@ -15,26 +15,40 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 2.16
 
 # die mesh
-# Straps of 1.6 um in pairs every 12.5 um. The modelled bumps of the sign-off
-# configuration sit on these M9 straps, so their offset and pitch go together.
+# The drop analysis of sign-off draws each bank's current at the middle of
+# each of its M6 supply pins, so the current of a bank runs to the via stacks
+# nearest its middle. The M9 straps come in pairs every 6.144 um, a thirtieth
+# of the bank step, with one pair astride the middle of every bank. The
+# modelled bumps of the sign-off configuration sit on these straps.
+set block [ord::get_db_block]
+set bank_box [[$block findInst u_bank0] getBBox]
+set bank_middle [ord::dbu_to_microns [expr {([$bank_box xMin] + [$bank_box xMax]) / 2}]]
+set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set m9_width 1.96
+set m9_spacing 1.05
+set m9_pitch 6.144
+set m9_offset [expr {fmod($bank_middle - ($m9_width + $m9_spacing) / 2 - $core_x0, $m9_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -offset 3.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.5 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+    -offset $m9_offset -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Cuts above M5 stand 114 nm apart, wide enough for the via spacing rules of
-# V5 to V8, which the default arrays break.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6 M7}
+# V5 to V8, which the default arrays break. The M6 pad is kept narrow for the
+# M6 width limit, and the M7 pad takes the M5 strap's width, so that it
+# encloses the V7 column at its ends.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # banks
 # Each M9 strap drops to the bank's M6 straps of its own net through a via
-# stack as wide as the strap. Stacks of four cuts a row left the banks' own
-# current 3.4% of drop at the top, against its 2.0% share. The full stacks
-# take about a quarter of the M7 tracks over a bank, where M7 is little used.
+# stack. A stack has at most six columns of cuts, because M7 may be no wider
+# than 640 nm across, and square V6 cuts, because the wide-strap bar cuts stand
+# closer than the V6 spacing rule allows.
 #
-# The M8 straps over a bank run in the gaps between its M6 supply pairs, one
-# gap in three, so that no M8 strap of one net sits over an M6 strap of the
+# The M8 straps over a bank run in the gaps between its M6 supply pairs, the
+# two nets in turn, so that no M8 strap of one net sits over an M6 strap of the
 # other and blocks its via stack. The gaps are read from the bank's abstract,
 # and mirrored banks get the mirrored offset.
 set bank_master [[ord::get_db] findMaster ctx_bank]
@@ -63,7 +77,7 @@ for {set i 1} {$i < [llength $supply_rows]} {incr i} {
 }
 set pair_pitch [expr {[lindex $supply_rows 2 0] - [lindex $supply_rows 0 0]}]
 set mesh_width 1.6
-set mesh_pitch [expr {3 * $pair_pitch}]
+set mesh_pitch [expr {2 * $pair_pitch}]
 foreach orientation {R0 MX} {
     if {$orientation eq "R0"} {
         set middle $gap_middle
@@ -75,7 +89,8 @@ foreach orientation {R0 MX} {
         -voltage_domains CORE -grid_over_boundary
     add_pdn_stripe -grid bank_$orientation -layer M8 -width $mesh_width \
         -spacing [expr {$pair_pitch - $mesh_width}] -pitch $mesh_pitch -offset $offset
-    add_pdn_connect -grid bank_$orientation -layers {M6 M9} -cut_pitch 0.114
+    add_pdn_connect -grid bank_$orientation -layers {M6 M9} -cut_pitch 0.114 -max_columns 6 \
+        -dont_use_vias {.*widePWR.*}
     add_pdn_connect -grid bank_$orientation -layers {M8 M9} -cut_pitch 0.114
 }
 
