@@ -96,6 +96,36 @@ foreach orientation {R0 MX} {
 
 pdngen -failed_via_report $::env(RESULTS_DIR)/pdn_failed_vias.rpt
 
+# spine stack ends
+# The kit's via rule from M7 to M8 gives the M7 pad no enclosure, so the
+# single column of V7 cuts in each spine stack ends flush with its M7 pad,
+# against V7.M7.EN.1. Each such pad gets 11 nm more M7 at both ends.
+set m7 [[ord::get_db_tech] findLayer M7]
+set cut_width [ord::microns_to_dbu 0.032]
+set end_enclosure [ord::microns_to_dbu 0.011]
+set extended 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        set pads {}
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || ![string match via7_8_* [$via getName]]} continue
+            lassign [$sbox getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne $m7 || [$box getDX] != $cut_width} continue
+                lappend pads [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin] - $end_enclosure}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax] + $end_enclosure}]]
+            }
+        }
+        foreach pad $pads {
+            odb::dbSBox_create $swire $m7 {*}$pad STRIPE
+            incr extended
+        }
+    }
+}
+puts "pdn: extended the M7 pads of $extended spine stacks"
+
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $::env(RESULTS_DIR)/pdn_$net.rpt
 }
