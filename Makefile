@@ -38,9 +38,9 @@ function-bank:
 	signoff run signoff/ctx_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-bank
 
 # Every level from a clean checkout to GDS, each level's whole sign-off run,
-# then the project's own checks across both levels
+# the top's hand-off views, then the project's own checks across both levels
 signoff:
-	scripts/run_tests.sh bank-signoff top-signoff checks
+	scripts/run_tests.sh bank-signoff top-signoff top-views checks
 
 # After a fresh checkout beside a kept build folder: date unchanged sources by
 # their last commit, so that only stages whose inputs' content changed are redone

@@ -13,21 +13,23 @@ Views
 Every view is built by make from the checkout, under ``build/``. None is
 committed.
 
-============  ===========================================================  =================================
+============  ===========================================================  =============================================================
 View          Bank                                                         Top
-============  ===========================================================  =================================
-GDS           ``build/bank/views/ctx_bank.gds``                            ``build/top/thermal_ctx.gds``
-LEF abstract  ``build/bank/views/ctx_bank.lef``                            not written yet
-Liberty       ``build/bank/views/ctx_bank_slow.lib`` (and typical, fast)   not written yet
-netlist       ``build/bank/views/ctx_bank.v``                              ``build/top/12_final.v``
-SPEF          ``build/bank/views/ctx_bank_slow.spef`` (and typical, fast)  not written yet
+============  ===========================================================  =============================================================
+GDS           ``build/bank/views/ctx_bank.gds``                            ``build/top/views/thermal_ctx.gds``
+LEF abstract  ``build/bank/views/ctx_bank.lef``                            ``build/top/views/thermal_ctx.lef``
+Liberty       ``build/bank/views/ctx_bank_slow.lib`` (and typical, fast)   ``build/top/views/thermal_ctx_slow.lib`` (and typical, fast)
+netlist       ``build/bank/views/ctx_bank.v``                              ``build/top/views/thermal_ctx.v``
+SPEF          ``build/bank/views/ctx_bank_slow.spef`` (and typical, fast)  ``build/top/views/thermal_ctx_slow.spef`` (and typical, fast)
 SDC           ``constraints/ctx_bank/*.sdc``                               ``constraints/thermal_ctx/*.sdc``
-============  ===========================================================  =================================
+============  ===========================================================  =============================================================
 
-Each Liberty view of the bank is written in a session that has only its own
-corner loaded, from constraints without the driving cell of the input ports.
-With several corners loaded, the fast view took the slow clock-to-output
-delay, which would hide hold misses at the top.
+Each Liberty view of either level is written in a session that has only its
+own corner loaded, with no driving cell on the input ports (the bank's from
+constraints without it, the top's with ideal drivers set over its own). With
+several corners loaded, the bank's fast view took the slow clock-to-output
+delay, which would hide hold misses at the top. ``make top-views`` writes the
+top's views, and ``make bank-views`` the bank's.
 
 Outline and pins
 ----------------

@@ -158,6 +158,37 @@ $(TOP_OUT)/thermal_ctx.gds: $(TOP_FINAL).def $(TOP_BANK_VIEW_FILES) flow/thermal
 	  -rd cells="$(foreach vt,R L SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd banks="$(abspath $(TOP_BANK_GDS))" 2>&1 | tee $(TOP_LOGS)/gds.log
 
+# hand-off views
+# Each timing view is written in a session that loads its own corner alone,
+# so that no view takes another corner's clock-to-output.
+TOP_VIEWS := $(TOP_OUT)/views
+top_view_corner_slow = SS
+top_view_corner_typical = TT
+top_view_corner_fast = FF
+
+$(TOP_VIEWS)/thermal_ctx_%.lib: $(TOP_FINAL).def flow/thermal_ctx/views.tcl $(TOP_TREE_COMMON) $(TOP_BANK)/ctx_bank_%.lib
+	@mkdir -p $(@D) $(TOP_LOGS)
+	set -o pipefail; $(TOP_LAYOUT_ENV) DB_IN=$(TOP_FINAL).odb FAST_LIB_FILES= \
+	  LIB_FILES="$(subst _SS_,_$(top_view_corner_$*)_,$(call top_cell_libs,$(TOP_LAYOUT_VT))) $(TOP_BANK)/ctx_bank_$*.lib" \
+	  LIB_NAME=thermal_ctx_$* LIB_OUT=$@ SPEF_OUT=$(@D)/thermal_ctx_$*.spef \
+	  $(LAYOUT) flow/thermal_ctx/views.tcl 2>&1 | tee $(TOP_LOGS)/views_$*.log
+
+$(TOP_VIEWS)/thermal_ctx.lef: $(TOP_FINAL).def flow/thermal_ctx/views.tcl
+	@mkdir -p $(@D) $(TOP_LOGS)
+	set -o pipefail; LEF_FILES="$(TOP_LEFS)" DB_IN=$(TOP_FINAL).odb LEF_OUT=$@ \
+	  $(LAYOUT) flow/thermal_ctx/views.tcl 2>&1 | tee $(TOP_LOGS)/views_lef.log
+
+$(TOP_VIEWS)/thermal_ctx.gds: $(TOP_OUT)/thermal_ctx.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS)/thermal_ctx.v: $(TOP_FINAL).def
+	@mkdir -p $(@D)
+	cp $(TOP_FINAL).v $@
+
+TOP_VIEW_FILES := $(foreach view,thermal_ctx.lef thermal_ctx.gds thermal_ctx.v \
+	thermal_ctx_slow.lib thermal_ctx_typical.lib thermal_ctx_fast.lib,$(TOP_VIEWS)/$(view))
+
 # placed timing, the slack at every bank's ports, and the spine's congestion
 $(TOP_OUT)/reports/bank_ports.rpt: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/report.tcl flow/thermal_ctx/bank_ports.tcl $(TOP_LAYOUT_COMMON)
 	@mkdir -p $(@D) $(TOP_LOGS)
@@ -208,13 +239,14 @@ top-signoff: $(TOP_OUT)/thermal_ctx.gds $(TOP_BANK_VIEW_FILES)
 	signoff run -j 8 signoff/thermal_ctx.toml --out $(TOP_OUT)/signoff
 
 .PHONY: top-cts top-route top-final top-gds top-routed-report top-signoff top-bumps
-.PHONY: top-bank-sync top-equiv top-early-synth top-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
+.PHONY: top-bank-sync top-equiv top-early-synth top-views top-bank-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
 top-synth: $(TOP_OUT)/synth/thermal_ctx.v
 top-floorplan: $(TOP_OUT)/2_pdn.def
 top-place: $(TOP_OUT)/4_place.def
 top-repair: $(TOP_OUT)/7_repair_timing.def $(TOP_OUT)/thermal_ctx.png
 top-report: $(TOP_OUT)/reports/bank_ports.rpt
-top-views: $(TOP_BANK_VIEW_FILES)
+top-bank-views: $(TOP_BANK_VIEW_FILES)
+top-views: $(TOP_VIEW_FILES)
 top-equiv: $(TOP_OUT)/equiv.ok
 top-cts: $(TOP_OUT)/9_repair_cts.def
 top-route: $(TOP_OUT)/11_detail_route.def
