@@ -24,6 +24,8 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_route_3``  8066c5d    routing      +32.3     0         +11.7     89         0      5,812
 ``ctx_bank_route_3``     8066c5d    sign-off     +35.2     0         +14.0     519        0      10,794
 ``ctx_bank_route_4``     d9a1d8b    sign-off     +37.8     0         +14.0     519        0      10,794
+``thermal_ctx_route_4``  494b182    sign-off     +35.1     0         +11.1     --         104    5,580
+``thermal_ctx_route_5``  dc279be    sign-off     +41.8     0         +11.4     53         0      5,895
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -39,10 +41,13 @@ Records: ``ctx_bank_synth_1.rst`` (first synthesis and the bank's size) and
 top's unit placement and its first placement with views of the placed bank),
 ``ctx_bank_route.rst`` (the bank's clock tree, routing and sign-off),
 ``ctx_bank_route_3.rst`` (the gated port registers, the clock-tree slew, and run 4, the bank's passing sign-off with the port buffers put back)
-and ``thermal_ctx_route.rst`` (the top's clock tree, routing and sign-off).
+``thermal_ctx_route.rst`` (the top's clock tree, routing and sign-off)
+and ``thermal_ctx_grid.rst`` (the top's grid rebuilt for its drop share and
+the via rules, and run 5, the top's passing sign-off).
 The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
-DRC.
+DRC, except runs 4 and 5, whose DRC column is the markers of sign-off's own
+design rule check.
 
 The RTL freeze, with the reasons for the last RTL changes, is in
 ``rtl_freeze.rst``.

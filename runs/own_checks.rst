@@ -211,3 +211,33 @@ and the power reuse the bank's hand-off SPEF for all eight instances, as the
 bank is one layout. The power figures count no glitches. The clock-slew walk
 follows buffers, inverters and clock gates by cell name, and would stop at
 any other cell in a tree.
+
+Third run, on the top of run 5
+------------------------------
+
+``make checks`` ran again on the routed top of ``thermal_ctx_route_5``
+(dc279be, the rebuilt grid) and the bank of ``ctx_bank_route_4``, at 4
+threads. The drop sum read both levels' whole sign-off runs, which passed.
+Every check passed.
+
+=====================  ==============================================  ============  ======
+Check                  Figure                                          Limit         Result
+=====================  ==============================================  ============  ======
+flat timing            setup +12.1 ps, hold +8.8 ps                    0 ps          pass
+summed IR drop         VDD 0.137 + 1.604 = 1.742%,                     3% per rail   pass
+                       VSS 0.155 + 1.671 = 1.826%
+SLVT share             bank 2.97%, top 19.20%                          25%           pass
+idle power             6.99 of 77.40 mW, 9.0%                          15%           pass
+clock-tree slew        bank 49.3 ps, top 49.4 ps at TT                 60 ps         pass
+scan chain length      longest 448 flops (top), 439 (bank)             500 flops     pass
+scan shift             all 14 bank and 131 top chains                  --            pass
+four-state reset       no unknown control output                       --            pass
+=====================  ==============================================  ============  ======
+
+The worst flat setup is now a scan output in functional mode,
+``u_bank5/scan_out[0]`` to ``scan_out[89]`` at SS (+12.1 ps), where the
+second run had +35.7 ps. The bank's worst functional port is the request key
+(+114.6 ps at ``u_bank3/req_key[25]``). The whole per-port table is kept in
+``runs/flat_port_slack_1.csv`` beside the first port budget, as the basis of
+its revision. The self-test of the checks was not run again, because no
+check script changed.

@@ -21,3 +21,26 @@ ctx_bank,setup_slack_ns,0.037812
 ctx_bank,synth_cells,26418
 ctx_bank,timed_endpoints,25988
 ctx_bank,wire_length_um,327732
+thermal_ctx,bench_busy_end_ns,15518.5
+thermal_ctx,bench_busy_start_ns,13918.5
+thermal_ctx,bench_hit_latency_cycles,9
+thermal_ctx,bench_hot_flow_stall_cycles,343
+thermal_ctx,bench_idle_end_ns,17432.5
+thermal_ctx,bench_idle_start_ns,16432.5
+thermal_ctx,bench_lookups_per_cycle,1
+thermal_ctx,bench_misses_per_rtt,104.4
+thermal_ctx,bench_mixed_lookups_per_cycle,0.904
+thermal_ctx,bench_walks,14
+thermal_ctx,cell_area_um2,5894.72
+thermal_ctx,core_area_um2,45800.2
+thermal_ctx,die_area_um2,221398
+thermal_ctx,excepted_endpoints,0
+thermal_ctx,exceptions,2
+thermal_ctx,hold_slack_ns,0.011368
+thermal_ctx,miss_completion_share,0.932143
+thermal_ctx,period_ns,1
+thermal_ctx,power_mw,290.774
+thermal_ctx,setup_slack_ns,0.041826
+thermal_ctx,synth_cells,17054
+thermal_ctx,timed_endpoints,45092
+thermal_ctx,wire_length_um,970392

@@ -9,7 +9,9 @@ def = "build/bank/12_final.def"
 gds = "build/bank/ctx_bank.gds"
 
 # The bank's first port budget: 600 ps outside the bank for the top's
-# register and the spine, to be revised once from flat slack.
+# register and the spine, to be revised once from flat slack. The flat slack
+# at every port of the eight banks against this budget is kept in
+# runs/flat_port_slack_1.csv.
 [[timing.port]]
 name = "*"
 modes = ["func"]
