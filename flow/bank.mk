@@ -46,6 +46,14 @@ $(BANK_OUT)/% bank-check-defects: export SDC_FILE := $(BANK_SDC)
 $(BANK_OUT)/% bank-check-defects: export DONT_USE_CELLS := $(BANK_DONT_USE)
 BANK_LAYOUT_COMMON := flow/ctx_bank/load.tcl flow/ctx_bank/settings.tcl flow/common/strict_sdc.tcl $(BANK_SDC_ALL)
 
+# Every stage loads the fast corner beside the slow one, so that hold is seen
+# and repaired where it binds. A stage's result then does not hang on the
+# target that make was asked for.
+bank_fast_libs = $(subst _SS_,_FF_,$(call bank_cell_libs,$(BANK_LAYOUT_VT))) $(BANK_SRAM_LIBS)
+BANK_STAGES := 1_floorplan 2_pdn 3_scan 4_place 5_repair_design 6_detail_place 7_repair_timing \
+	8_cts 9_repair_cts 10_global_route 11_detail_route 12_final
+$(foreach stage,$(BANK_STAGES),$(BANK_OUT)/$(stage).def): export FAST_LIB_FILES := $(bank_fast_libs)
+
 # $(call bank_stage,SCRIPT,INPUT_DEF,INPUT_NETLIST)
 define bank_stage
 	@mkdir -p $(BANK_LOGS)
@@ -75,10 +83,6 @@ $(BANK_OUT)/7_repair_timing.def: $(BANK_OUT)/6_detail_place.def flow/ctx_bank/re
 	$(call bank_stage,repair_timing,$<)
 
 # clock tree and the repair behind it
-# From here on the fast corner is loaded beside the slow one, for hold.
-bank_fast_libs = $(subst _SS_,_FF_,$(call bank_cell_libs,$(BANK_LAYOUT_VT))) $(BANK_SRAM_LIBS)
-BANK_TREE_STAGES := 8_cts 9_repair_cts 10_global_route 11_detail_route 12_final
-$(foreach stage,$(BANK_TREE_STAGES),$(BANK_OUT)/$(stage).def): export FAST_LIB_FILES := $(bank_fast_libs)
 
 $(BANK_OUT)/8_cts.def: $(BANK_OUT)/7_repair_timing.def flow/ctx_bank/cts.tcl $(BANK_LAYOUT_COMMON)
 	$(call bank_stage,cts,$<)

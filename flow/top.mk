@@ -83,7 +83,15 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_ASAP7) LEF_FILES="$(TOP_LEFS)" \
 	SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_OUT) \
 	LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_SETTINGS)
 TOP_LAYOUT_COMMON := $(LAYOUT_TOOL_SETTINGS) flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/strict_sdc.tcl \
-	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
+	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB)
+
+# Every stage loads the fast corner beside the slow one, so that hold is seen
+# and repaired where it binds. A stage's result then does not hang on the
+# target that make was asked for.
+top_fast_libs = $(subst _SS_,_FF_,$(call top_cell_libs,$(TOP_LAYOUT_VT))) $(TOP_BANK_FAST_LIB)
+TOP_STAGES := 1_floorplan 2_pdn 3_scan 4_place 5_repair_design 6_detail_place 7_repair_timing \
+	8_cts 9_repair_cts 10_global_route 11_detail_route 12_final
+$(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).def): export FAST_LIB_FILES := $(top_fast_libs)
 
 # $(call top_stage,SCRIPT,INPUT_DEF,INPUT_NETLIST)
 define top_stage
@@ -115,11 +123,7 @@ $(TOP_OUT)/7_repair_timing.def: $(TOP_OUT)/6_detail_place.def flow/thermal_ctx/r
 	$(call top_stage,repair_timing,$<)
 
 # clock tree and the repair behind it
-# From here on the fast corner is loaded beside the slow one, for hold.
-top_fast_libs = $(subst _SS_,_FF_,$(call top_cell_libs,$(TOP_LAYOUT_VT))) $(TOP_BANK_FAST_LIB)
-TOP_TREE_STAGES := 8_cts 9_repair_cts 10_global_route 11_detail_route 12_final
-$(foreach stage,$(TOP_TREE_STAGES),$(TOP_OUT)/$(stage).def): export FAST_LIB_FILES := $(top_fast_libs)
-TOP_TREE_COMMON := $(TOP_LAYOUT_COMMON) flow/thermal_ctx/timing.tcl $(TOP_BANK_FAST_LIB)
+TOP_TREE_COMMON := $(TOP_LAYOUT_COMMON) flow/thermal_ctx/timing.tcl
 
 $(TOP_OUT)/8_cts.def: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/cts.tcl $(TOP_TREE_COMMON)
 	$(call top_stage,cts,$<)

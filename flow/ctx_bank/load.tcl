@@ -5,8 +5,8 @@ source flow/ctx_bank/settings.tcl
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-# The stages from the clock tree on load the fast corner beside the slow one,
-# so that hold is repaired where it binds.
+# Every layout stage loads the fast corner beside the slow one, so that hold
+# is repaired where it binds. Views and reports may load one corner alone.
 if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
     define_corners slow fast
     foreach lib $::env(LIB_FILES) {

@@ -7,8 +7,8 @@ foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
 
-# From the clock tree on, the fast corner is loaded beside the slow one, so
-# that hold is repaired where it binds.
+# Every layout stage loads the fast corner beside the slow one, so that hold
+# is repaired where it binds. Views and reports may load one corner alone.
 if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
     define_corners slow fast
     foreach lib $::env(LIB_FILES) {

@@ -48,5 +48,9 @@ renamed = sorted(cell.name for cell in layout.each_cell() if "$" in cell.name)
 if renamed:
     raise RuntimeError("cells left under a second name: " + ", ".join(renamed[:10]))
 
-layout.write(out)
+# No dates in the library and cell headers, so that the same layout streams to
+# the same bytes, and a level's GDS is the file that its sign-off judged.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"wrote {out}: top cell {top.name}, {layout.cells()} cells, {len(copies)} copies of kit cells merged")
