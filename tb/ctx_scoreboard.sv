@@ -28,6 +28,7 @@ package ctx_scoreboard_pkg;
     ctx_packet_t last_packet;
     ctx_result_t last_result;
     ctx_result_t result_of[bit [9:0]];
+    longint answered_at[bit [9:0]];
 
     function new(ctx_model shared_model);
       model = shared_model;
@@ -140,6 +141,7 @@ package ctx_scoreboard_pkg;
         last_packet = record.packet;
         last_result = result;
         result_of[tag] = result;
+        answered_at[tag] = now;
         // The request is presented in the cycle before its accepting edge, so
         // the count includes that cycle as well as the response's own.
         last_latency = offered - record.accept + 1;

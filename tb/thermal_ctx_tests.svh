@@ -904,7 +904,71 @@
     foreach (hot[position])
       expect_reads("lookup after INVALIDATE_ALL to an idle bank", address_of(hot[position]),
                    reads_start[position], 1);
+
+    invalidate_restart_waiters();
   endtask
+
+  // K's walk has found K and installed the bucket, but K's three answers and
+  // the replays of two other keys of the bucket wait behind a full response
+  // path when K's entry changes and INVALIDATE_KEY(K) arrives. The walk
+  // restarts and keeps its set, so the other keys wait for its second read
+  // and read nothing themselves. Bank hits in front fill the path.
+  task automatic restart_with_waiters(bit [27:0] keys[$], bit [27:0] hot[$], int fill, string what);
+    bit [41:0] address;
+    int unsigned reads_start;
+    address = address_of(keys[0]);
+    reads_start = host.count(address);
+    hold_bucket(address);
+    repeat (3)
+      lookup(keys[0]);
+    lookup(keys[1]);
+    lookup(keys[2]);
+    wait_read(address);
+    step(10);
+    driver.rsp_hold = 1;
+    for (int position = 0; position < fill; position++)
+      lookup(hot[position]);
+    step(60);
+    set_frame(keys[0], new_frame());
+    stale_keys = {};
+    free_bucket(address, 1);
+    step(20);
+    send(OP_INVALIDATE_KEY, keys[0], next_tag());
+    lookup(keys[0]);
+    step(20);
+    driver.rsp_hold = 0;
+    wait_quiet();
+    expect_reads(what, address, reads_start, 2);
+  endtask
+
+  task automatic invalidate_restart_waiters();
+    bit [27:0] hot[8][$];
+    bit [27:0] bucket[8][10][$];
+    bit [27:0] keys[$];
+
+    set_table(42'h0_7120_0000, 5'd16, 28'(random.next()));
+    host.set_latency(20, 40);
+    for (int bank = 0; bank < 8; bank++) begin
+      keys = {};
+      for (int count = 0; count < 20; count++)
+        add_bucket(index_of(bank, 200 + count, 0), 1, keys);
+      hot[bank] = keys;
+      for (int fill = 0; fill < 10; fill++) begin
+        keys = {};
+        add_bucket(index_of(bank, fill, 0), 3, keys);
+        bucket[bank][fill] = keys;
+      end
+    end
+    commit_table();
+    for (int bank = 0; bank < 8; bank++) begin
+      keys = hot[bank];
+      warm(keys);
+      for (int fill = 0; fill < 10; fill++)
+        restart_with_waiters(bucket[bank][fill], hot[bank], 10 + fill,
+                             $sformatf("bank %0d, %0d hits in front: restart with other keys waiting", bank, 10 + fill));
+    end
+  endtask
+
 
   // configuration packets, drains, BAD_OP and tags
   task automatic test_config();
@@ -1640,7 +1704,90 @@
       end
 
     banks_every_walk();
+    banks_replay_turns();
   endtask
+
+  // Two walks of one bank install their buckets while a full response path
+  // stalls the replays of the other keys waiting on them, two a walk. The
+  // replays are granted round robin over the walks, so while both walks
+  // have a waiter left neither replays twice in a row, and the in-order
+  // response path shows that order. The delay moves the stall by one cycle.
+  task automatic replays_take_turns(bit [27:0] first[$], bit [27:0] second[$], bit [27:0] hot[$],
+                                    int delay, string what);
+    bit [9:0] tags[$];
+    int owner[$];
+    longint edges[$];
+    int order[$];
+    string text;
+    hold_bucket(address_of(first[0]));
+    hold_bucket(address_of(second[0]));
+    lookup(first[0]);
+    lookup(second[0]);
+    for (int position = 1; position < 3; position++) begin
+      lookup(first[position]);
+      tags.push_back(tag_counter);
+      owner.push_back(0);
+      lookup(second[position]);
+      tags.push_back(tag_counter);
+      owner.push_back(1);
+    end
+    wait_held(2, what);
+    step(10);
+    driver.rsp_hold = 1;
+    foreach (hot[position])
+      lookup(hot[position]);
+    step(60);
+    free_bucket(address_of(first[0]), 1);
+    step(4);
+    free_bucket(address_of(second[0]), 1);
+    step(20 + delay);
+    driver.rsp_hold = 0;
+    wait_quiet();
+    foreach (tags[position])
+      edges.push_back(board.answered_at[tags[position]]);
+    order = {0, 1, 2, 3};
+    order.sort() with (edges[item]);
+    text = "";
+    foreach (order[position])
+      text = {text, $sformatf(" %s%0d", owner[order[position]] == 0 ? "A" : "B", edges[order[position]])};
+    for (int position = 1; position < 4; position++)
+      if (owner[order[position]] == owner[order[position - 1]])
+        report_error($sformatf("%s: replays of one walk's waiters ran back to back while the other walk's waited:%s",
+                               what, text));
+  endtask
+
+  task automatic banks_replay_turns();
+    bit [27:0] hot[8][$];
+    bit [27:0] first[8][4][$];
+    bit [27:0] second[8][4][$];
+    bit [27:0] keys[$];
+
+    set_table(42'h0_7340_0000, 5'd16, 28'(random.next()));
+    host.set_latency(20, 40);
+    for (int bank = 0; bank < 8; bank++) begin
+      keys = {};
+      for (int count = 0; count < 16; count++)
+        add_bucket(index_of(bank, 200 + count, 0), 1, keys);
+      hot[bank] = keys;
+      for (int delay = 0; delay < 4; delay++) begin
+        keys = {};
+        add_bucket(index_of(bank, 2 * delay, 0), 3, keys);
+        first[bank][delay] = keys;
+        keys = {};
+        add_bucket(index_of(bank, 2 * delay + 1, 0), 3, keys);
+        second[bank][delay] = keys;
+      end
+    end
+    commit_table();
+    for (int bank = 0; bank < 8; bank++) begin
+      keys = hot[bank];
+      warm(keys);
+      for (int delay = 0; delay < 4; delay++)
+        replays_take_turns(first[bank][delay], second[bank][delay], hot[bank], delay,
+                           $sformatf("bank %0d, delay %0d: waiters of two walks", bank, delay));
+    end
+  endtask
+
 
   // every walk entry of every bank, in a table of its own
   task automatic banks_every_walk();
