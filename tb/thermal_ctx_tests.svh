@@ -912,8 +912,10 @@
   // the replays of two other keys of the bucket wait behind a full response
   // path when K's entry changes and INVALIDATE_KEY(K) arrives. The walk
   // restarts and keeps its set, so the other keys wait for its second read
-  // and read nothing themselves. Bank hits in front fill the path.
-  task automatic restart_with_waiters(bit [27:0] keys[$], bit [27:0] hot[$], int fill, string what);
+  // and read nothing themselves. Bank hits in front fill the path, and the
+  // walks below K's are held busy by the caller.
+  task automatic restart_with_waiters(bit [27:0] keys[$], bit [27:0] hot[$], int fill, int busy,
+                                      string what);
     bit [41:0] address;
     int unsigned reads_start;
     address = address_of(keys[0]);
@@ -937,13 +939,16 @@
     lookup(keys[0]);
     step(20);
     driver.rsp_hold = 0;
-    wait_quiet();
+    wait_open(busy, what);
     expect_reads(what, address, reads_start, 2);
   endtask
 
+  // the restart above on every walk entry of every bank
   task automatic invalidate_restart_waiters();
+    localparam int FILLS = 3;
     bit [27:0] hot[8][$];
-    bit [27:0] bucket[8][10][$];
+    bit [27:0] bucket[8][WALKS][FILLS][$];
+    bit [27:0] filler[8][WALKS][$];
     bit [27:0] keys[$];
 
     set_table(42'h0_7120_0000, 5'd16, 28'(random.next()));
@@ -953,22 +958,38 @@
       for (int count = 0; count < 20; count++)
         add_bucket(index_of(bank, 200 + count, 0), 1, keys);
       hot[bank] = keys;
-      for (int fill = 0; fill < 10; fill++) begin
+      for (int walk = 0; walk < WALKS; walk++) begin
+        for (int fill = 0; fill < FILLS; fill++) begin
+          keys = {};
+          add_bucket(index_of(bank, FILLS * walk + fill, 0), 3, keys);
+          bucket[bank][walk][fill] = keys;
+        end
         keys = {};
-        add_bucket(index_of(bank, fill, 0), 3, keys);
-        bucket[bank][fill] = keys;
+        for (int count = 0; count < walk; count++)
+          add_bucket(index_of(bank, 100 + count, walk + 1), 1, keys);
+        filler[bank][walk] = keys;
       end
     end
     commit_table();
     for (int bank = 0; bank < 8; bank++) begin
       keys = hot[bank];
       warm(keys);
-      for (int fill = 0; fill < 10; fill++)
-        restart_with_waiters(bucket[bank][fill], hot[bank], 10 + fill,
-                             $sformatf("bank %0d, %0d hits in front: restart with other keys waiting", bank, 10 + fill));
+      for (int walk = 0; walk < WALKS; walk++) begin
+        foreach (filler[bank][walk][position]) begin
+          hold_bucket(address_of(filler[bank][walk][position]));
+          lookup(filler[bank][walk][position]);
+        end
+        wait_held(walk, "walks below the one under test");
+        for (int fill = 0; fill < FILLS; fill++)
+          restart_with_waiters(bucket[bank][walk][fill], hot[bank], 12 + fill, walk,
+                               $sformatf("bank %0d walk %0d, %0d hits in front: restart with other keys waiting",
+                                         bank, walk, 12 + fill));
+        foreach (filler[bank][walk][position])
+          free_bucket(address_of(filler[bank][walk][position]), 1);
+        wait_quiet();
+      end
     end
   endtask
-
 
   // configuration packets, drains, BAD_OP and tags
   task automatic test_config();
