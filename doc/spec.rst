@@ -399,7 +399,10 @@ loops back is followed like any other, and the count ends it.
 
 Once a holder is ready, its keyed waiters replay through ``bank_lookup`` as
 fresh lookups, where they hit or miss like any other request. A keyed waiter
-keeps its slot until its replay takes the SRAM port. Keyed waiters are never
+keeps its slot until its replay takes the SRAM port. When several ready walks
+have keyed waiters, their replays are granted round-robin over the walks, and
+the pointer moves only on a grant, so a stalled replay path never lets one
+walk's waiters pass another's twice. Keyed waiters are never
 answered from the walk's outcome, so a read error reaches only the lookups of
 the walk's own key.
 
