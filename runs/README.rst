@@ -26,6 +26,8 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``ctx_bank_route_4``     d9a1d8b    sign-off     +37.8     0         +14.0     519        0      10,794
 ``thermal_ctx_route_4``  494b182    sign-off     +35.1     0         +11.1     --         104    5,580
 ``thermal_ctx_route_5``  dc279be    sign-off     +41.8     0         +11.4     53         0      5,895
+``ctx_bank_clean``       a9e9ced    sign-off     +37.8     0         +14.0     519        0      10,794
+``thermal_ctx_clean``    a9e9ced    sign-off     +41.8     0         +11.4     53         0      5,895
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -43,7 +45,9 @@ top's unit placement and its first placement with views of the placed bank),
 ``ctx_bank_route_3.rst`` (the gated port registers, the clock-tree slew, and run 4, the bank's passing sign-off with the port buffers put back)
 ``thermal_ctx_route.rst`` (the top's clock tree, routing and sign-off)
 and ``thermal_ctx_grid.rst`` (the top's grid rebuilt for its drop share and
-the via rules, and run 5, the top's passing sign-off).
+the via rules, and run 5, the top's passing sign-off) and
+``clean_rebuild.rst`` (both levels rebuilt and signed off from a clean
+checkout, the runs of record at a9e9ced).
 The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
 DRC, except runs 4 and 5, whose DRC column is the markers of sign-off's own

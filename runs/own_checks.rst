@@ -241,3 +241,23 @@ second run had +35.7 ps. The bank's worst functional port is the request key
 ``runs/flat_port_slack_1.csv`` beside the first port budget, as the basis of
 its revision. The self-test of the checks was not run again, because no
 check script changed.
+
+Fourth run, in the clean rebuild
+--------------------------------
+
+``make signoff`` in a clean checkout of a9e9ced ran ``make checks`` last,
+on both levels as that run rebuilt them (``clean_rebuild.rst``). Every check
+passed, with the figures of the third run, since both layouts came out the
+same::
+
+    PASS flat_timing: setup 12.1 ps, hold 8.8 ps, worst bank port 12.1 ps over func and shift at SS and FF (of 12_final.def, extracted from the routed wires)
+    PASS ir_drop_sum: 1.826% on VSS, bank plus top (limit 3.0%)
+    PASS slvt_share: 19.20% SLVT at top, the highest level (limit 25.0%)
+    PASS idle_power: idle 6.988 mW is 9.0% of full-load 77.401 mW in standard cells, SRAMs left out (limit 15.0%)
+    PASS clock_slew: all 12 sessions within their limits
+    PASS scan_shift: all 2 sessions within their limits
+    PASS reset_x: all 1 sessions within their limits
+    PASS checks: every own check passed
+
+The self-test of the checks was not run again, because no check script
+changed.
