@@ -33,3 +33,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# The bank's outline at RTL freeze: a 1.5:1 core at 54% starting utilization,
+# 171.72 x 114.48 um, and a 173.88 x 116.64 um die
+[[goal]]
+figure = "die_area_um2"
+max = 20300

@@ -80,3 +80,9 @@ min = 1.0
 figure = "miss_completion_share"
 value = "bench_misses_per_rtt / (8 * bench_walks)"
 min = 0.9
+
+# The top's outline at RTL freeze: four bank columns at a 184.32 um step
+# (10 um channels), two bank rows and a 65.07 um spine, a 731.48 x 302.67 um die
+[[goal]]
+figure = "die_area_um2"
+max = 221400
