@@ -796,8 +796,8 @@ over the eight placements, and close again, with no per-instance variant.
 ======================  ===========================================  ================================
 Budget                  First value                                  How it is held
 ======================  ===========================================  ================================
-bank input ports        600 ps outside the bank, 370 ps inside       bank SDC, revised once
-bank output ports       600 ps outside the bank, 370 ps inside       bank SDC, revised once
+bank input ports        600 ps outside the bank, 370 ps inside       bank SDC, revised once (below)
+bank output ports       600 ps outside the bank, 370 ps inside       bank SDC, revised once (below)
 top ``lk_*`` ports      400 ps in and out                            locked limits
 top ``m_axi_*`` ports   550 ps in and out                            locked limits
 uncertainty             30 ps setup, 8 ps hold, both modes           locked limits
@@ -818,6 +818,93 @@ the outside budget and 30 ps of uncertainty. The fill bus and the lookup buses
 reach the banks at very different distances along the spine, up to about
 600 um, and mirroring changes them again, so the revision takes the worst
 instance of each port.
+
+Bank port budget, version 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first budget gave every bank port 600 ps outside the bank and a hold-side
+delay of 0. The top was then routed on the bank closed to it, and its own
+report of every bank pin (``make top-routed-report``, kept as
+``runs/top_bank_ports_1.txt`` and ``runs/top_bank_port_holds_1.txt``) gives
+the time that the top's side of each path takes, over all eight instances,
+both rows and both mirror orientations. The flat slack at every port against
+the first budget is in ``runs/flat_port_slack_1.csv``.
+
+The revised -max of an interface is its worst top-side time plus a margin,
+rounded up to 10 ps. The margin covers the top's change when it is placed
+again on the revised bank, and the flat run on the revised layouts checks it.
+It is 30 ps for the buses, whose worst bit over eight banks moves little. The
+credits and the reset get 120 ps, because each leaves one register that can
+land anywhere along its stretch of the spine. The read credit's worst time
+moved by 106 ps between the top's third routed run and the run that set this
+budget (run record "thermal_ctx, clock tree, routing and sign-off", section
+Bank ports), and the bank has room to spare on
+these ports. The bank keeps what is left of the cycle after the budget and
+30 ps of setup uncertainty.
+
+====================  ===================  =========  =========  ======  =============
+Interface             Worst top side (SS)  Version 1  Version 2  Margin  Bank side left
+====================  ===================  =========  =========  ======  =============
+request (in)          598.3 ``u_bank3``    600        630        31.7    340
+request credit (out)  310.3 ``u_bank3``    600        440        129.7   530
+response (out)        559.8 ``u_bank0``    600        590        30.2    380
+response credit (in)  485.4 ``u_bank3``    600        610        124.6   360
+read request (out)    546.6 ``u_bank4``    600        580        33.4    390
+read credit (in)      443.8 ``u_bank0``    600        570        126.2   400
+fill (in)             608.1 ``u_bank0``    600        640        31.9    330
+configuration (in)    604.6 ``u_bank7``    600        640        35.4    330
+reset (in)            359.0 ``u_bank7``    600        480        121.0   490
+scan in (in)          677.9 ``u_bank1``    600        690        12.1    280
+scan out (out)        648.5 ``u_bank5``    600        680        31.5    290
+====================  ===================  =========  =========  ======  =============
+
+Times are in ps from the mean clock arrival at the top's registers. The fill
+bus, the request bus and the configuration bus reach the far banks of the
+spine late, so they get more than 600 ps. The request credit and the reset
+give 120 to 160 ps back to the bank even with their wider margin, and the
+response credit takes 10 ps more. ``bank_id`` is tied in the top and goes
+with the configuration bus.
+
+The scan ports carry no data in functional mode, since ``scan_en`` is held
+low, but the timer still checks them at the 1 ns clock. They get the top's
+time like any other port, so that neither level needs an exception on them.
+The top's side is the longest of all, because each chain's ends run to the
+die's edge. The scan inputs also arrive earliest at the fast corner, so the
+bank must fit hold buffers and the scan flop's setup into what is left. With
+the full margins on both sides the bank missed setup there by 0.5 ps, so the
+scan inputs keep 12 ps on the setup side and 3 ps on the hold side. In shift
+mode, where the scan paths do carry data, their setup has 2 ns more. Shift
+mode adds 2,000 ps to every -max, as before.
+
+Hold-side delays were 0 in the first budget. The routed top shows that 0 is
+not the truth at any interface. At the inputs the data leaves a top register
+and arrives 20 to 55 ps after the mean at the fast corner, except the scan
+inputs, which arrive up to 6.8 ps before it. At the outputs the top's
+capturing registers need the data held up to 17 ps after the mean. The
+revised -min is the earliest top-side time less 10 ps (3 ps at the scan
+inputs), rounded down to 10 ps. An output's figure is the -min that gives the bank's own hold check
+the flat path's slack, and it leaves out the 8 ps of hold uncertainty, so it
+is 8 ps stricter than the flat path.
+
+====================  ===================  =========  =========
+Interface             Earliest (FF)        Version 1  Version 2
+====================  ===================  =========  =========
+request (in)          24.3 ``u_bank6``     0          10
+request credit (out)  -5.4 ``u_bank5``     0          -20
+response (out)        -14.3 ``u_bank5``    0          -30
+response credit (in)  37.8 ``u_bank1``     0          20
+read request (out)    -17.0 ``u_bank2``    0          -30
+read credit (in)      35.5 ``u_bank6``     0          20
+fill (in)             22.8 ``u_bank7``     0          10
+configuration (in)    54.3 ``u_bank1``     0          40
+reset (in)            26.7 ``u_bank5``     0          10
+scan in (in)          -6.8 ``u_bank3``     0          -10
+scan out (out)        2.6 ``u_bank3``      0          -10
+====================  ===================  =========  =========
+
+Both versions stay in ``constraints/ctx_bank/`` as ``budget_1.tcl`` and
+``budget_2.tcl``. The make variable ``BANK_BUDGET`` picks one, 2 unless
+given, and sign-off's port entries follow version 2.
 
 
 Walks per bank

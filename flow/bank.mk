@@ -5,7 +5,20 @@ BANK_LOGS := $(BANK_OUT)/logs
 BANK_ASAP7 := $(FLOW_HOME)/platforms/asap7
 BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ctx_bank.json"))["files"]))')
 BANK_SDC := constraints/ctx_bank/func.sdc
-BANK_SDC_ALL := $(wildcard constraints/ctx_bank/*.sdc)
+
+# port budget
+# BANK_BUDGET picks constraints/ctx_bank/budget_N.tcl, 2 unless given. The
+# version is kept in a file that changes only with it, so that another version
+# redoes the stages.
+BANK_BUDGET ?= 2
+export BANK_BUDGET
+BANK_BUDGET_STAMP := $(BANK_OUT)/budget_version
+$(BANK_BUDGET_STAMP): bank-budget-force
+	@mkdir -p $(@D)
+	@echo $(BANK_BUDGET) | cmp -s - $@ || echo $(BANK_BUDGET) > $@
+.PHONY: bank-budget-force
+bank-budget-force:
+BANK_SDC_ALL := $(wildcard constraints/ctx_bank/*.sdc) constraints/ctx_bank/budget_$(BANK_BUDGET).tcl $(BANK_BUDGET_STAMP)
 
 # libraries at the slow corner
 # Synthesis starts from RVT alone and layout may take LVT and SLVT as well. The

@@ -12,6 +12,5 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Each port is given 600 ps outside the bank for the top's register and the spine wire.
-set outside_ps 600
+set shift_extra_ps 0
 source [file join [file dirname [info script]] bank.sdc]

@@ -9,6 +9,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # The scan ports run straight to the top's own pins, so every port gets the top's
-# 2000 ps shift budget on top of the 600 ps that the functional mode allows for the spine.
-set outside_ps 2600
+# 2000 ps shift budget on top of its functional budget.
+set shift_extra_ps 2000
 source [file join [file dirname [info script]] bank.sdc]

@@ -40,7 +40,10 @@ set clock_long_net 100
 set clock_long_net_buffer BUFx24_ASAP7_75t_SL
 
 # repair after the tree
-set setup_margin 10
+# The scan inputs' paths carry hold buffers for the early top-side arrival that
+# the second port budget states, and routing took 8 ps from them after a
+# repair to 10 ps, which left 1.8 ps.
+set setup_margin 20
 set hold_margin 15
 
 # A port that switches keeps a buffer of its own through every repair.

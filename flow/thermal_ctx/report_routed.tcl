@@ -10,3 +10,4 @@ read_sdc_with_tree
 
 report_stage_timing
 report_bank_ports $::env(REPORT_DIR)/bank_ports_routed.rpt slow
+report_bank_port_holds $::env(REPORT_DIR)/bank_port_holds_routed.rpt fast
