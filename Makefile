@@ -12,6 +12,8 @@ include tools/tools.mk
 include flow/bank.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/handoff.mk
+include flow/power.mk
 
 model:
 	$(MAKE) -C model BUILD=$(ROOT)/$(BUILD)/model
