@@ -14,6 +14,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/power.mk
+include tools/proofs.mk
 
 model:
 	$(MAKE) -C model BUILD=$(ROOT)/$(BUILD)/model
