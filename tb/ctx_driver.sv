@@ -77,6 +77,8 @@ package ctx_driver_pkg;
     // back-pressure knobs, in percent of cycles
     int unsigned rsp_ready_percent = 100;
     bit rsp_hold = 0;
+    // responses let through one by one while rsp_hold is set
+    int unsigned rsp_pass = 0;
     int unsigned arready_percent = 100;
     int unsigned withdraw_percent = 0;
     int unsigned gap_percent = 0;
@@ -142,8 +144,13 @@ package ctx_driver_pkg;
 
     function bit rsp_ready();
       if (rsp_hold)
-        return 0;
+        return rsp_pass != 0;
       return random.chance(rsp_ready_percent);
+    endfunction
+
+    function void responded();
+      if (rsp_hold && rsp_pass != 0)
+        rsp_pass--;
     endfunction
 
     function bit arready();

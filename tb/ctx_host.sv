@@ -29,6 +29,7 @@ package ctx_host_pkg;
     int unsigned reads_of[bit [41:0]];
     bit [7:0] last_id[bit [41:0]];
     int latency_of[bit [41:0]];
+    longint beat_at[bit [41:0]];
     longint total_reads = 0;
     longint total_beats = 0;
     int walks = 16;
@@ -172,7 +173,9 @@ package ctx_host_pkg;
         peak[bank] = 0;
     endfunction
 
-    function void taken();
+    // beat transfer at edge now
+    function void taken(longint now);
+      beat_at[reads[offered].address] = now;
       busy_id[reads[offered].id] = 0;
       in_flight[reads[offered].id[7:5]]--;
       reads.delete(offered);

@@ -194,6 +194,7 @@ module thermal_ctx_tb;
     if (!low_edge && lk_rsp_valid === 1'b1 && ready_now) begin
       board.response(lk_rsp_tag, lk_rsp_status, lk_rsp_frame, lk_rsp_flags, cycle,
                      rsp_offered_edge);
+      driver.responded();
       rsp_pending = 1'b0;
       last_progress = cycle;
     end
@@ -243,7 +244,7 @@ module thermal_ctx_tb;
       m_axi_rresp = beat.resp;
       m_axi_rlast = 1'b1;
       if (m_axi_rready === 1'b1)
-        host.taken();
+        host.taken(cycle);
     end else if (low_edge && junk_in_reset) begin
       m_axi_rvalid = 1'b1;
       m_axi_rdata = {8{random.next()}};

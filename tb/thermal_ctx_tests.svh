@@ -912,42 +912,99 @@
   // the replays of two other keys of the bucket wait behind a full response
   // path when K's entry changes and INVALIDATE_KEY(K) arrives. The walk
   // restarts and keeps its set, so the other keys wait for its second read
-  // and read nothing themselves. Bank hits in front fill the path, and the
-  // walks below K's are held busy by the caller.
-  task automatic restart_with_waiters(bit [27:0] keys[$], bit [27:0] hot[$], int fill, int busy,
-                                      string what);
+  // and read nothing themselves. The walks below K's are held busy by the
+  // caller.
+  //
+  // The bank admits a packet only while the response path has room for it,
+  // and misses leave that room when they reach the walker. So we overfill
+  // the path with hits and let responses out one at a time until K's read
+  // appears. K's lookups and the other keys then flow in as misses, and the
+  // hit behind them takes the last place, for any path shorter than HITS.
+  // Once responses flow again, the first free place goes to a replay and the
+  // next to the INVALIDATE_KEY, because K's answers need two. The ports then
+  // show whether the case was reached.
+  task automatic restart_with_waiters(bit [27:0] keys[$], bit [27:0] hot[$], int busy, string what);
+    localparam int HITS = 24;
+    localparam int PASS_LIMIT = 40;
     bit [41:0] address;
+    bit [9:0] own_tags[$];
+    bit [9:0] other_tags[$];
+    bit [9:0] invalidate_tag;
     int unsigned reads_start;
+    longint beat_before;
+    longint beat_at;
+    longint accepted_at;
+    longint done_at;
+    int passes;
+    int late_own;
+    int late_other;
+
     address = address_of(keys[0]);
     reads_start = host.count(address);
+    beat_before = host.beat_at.exists(address) ? host.beat_at[address] : -1;
     hold_bucket(address);
-    repeat (3)
-      lookup(keys[0]);
-    lookup(keys[1]);
-    lookup(keys[2]);
-    wait_read(address);
-    step(10);
     driver.rsp_hold = 1;
-    for (int position = 0; position < fill; position++)
-      lookup(hot[position]);
-    step(60);
+    for (int position = 0; position < HITS; position++)
+      lookup(hot[position % hot.size()]);
+    repeat (3) begin
+      lookup(keys[0]);
+      own_tags.push_back(tag_counter);
+    end
+    for (int position = 1; position < 3; position++) begin
+      lookup(keys[position]);
+      other_tags.push_back(tag_counter);
+    end
+    lookup(hot[0]);
+
+    // one response out per pass until K's read is issued
+    step(40);
+    passes = 0;
+    while (!host.waiting(address)) begin
+      if (passes == PASS_LIMIT)
+        fail_now($sformatf("%s: no read of K's bucket after %0d responses let out", what, passes));
+      driver.rsp_pass = 1;
+      step(24);
+      passes++;
+    end
+    step(30);
+
     set_frame(keys[0], new_frame());
     stale_keys = {};
     free_bucket(address, 1);
     step(20);
+    beat_at = host.beat_at.exists(address) ? host.beat_at[address] : -1;
     send(OP_INVALIDATE_KEY, keys[0], next_tag());
+    invalidate_tag = tag_counter;
     lookup(keys[0]);
+    while (queued(invalidate_tag))
+      step();
+    accepted_at = cycle;
     step(20);
     driver.rsp_hold = 0;
+    driver.rsp_pass = 0;
     wait_open(busy, what);
     expect_reads(what, address, reads_start, 2);
+
+    // reached: the INVALIDATE_KEY came after the beat, and its DONE left
+    // ahead of one of K's first answers and of one other key's answer
+    done_at = board.answered_at[invalidate_tag];
+    late_own = 0;
+    late_other = 0;
+    foreach (own_tags[position])
+      if (board.answered_at[own_tags[position]] > done_at)
+        late_own++;
+    foreach (other_tags[position])
+      if (board.answered_at[other_tags[position]] > done_at)
+        late_other++;
+    if (beat_at <= beat_before || beat_at >= accepted_at || late_own == 0 || late_other == 0)
+      report_error($sformatf("%s: not reached, beat at edge %0d, INVALIDATE_KEY taken at edge %0d, %0d of K's answers and %0d other keys after the DONE, %0d responses let out",
+                             what, beat_at, accepted_at, late_own, late_other, passes));
   endtask
 
   // the restart above on every walk entry of every bank
   task automatic invalidate_restart_waiters();
-    localparam int FILLS = 3;
     bit [27:0] hot[8][$];
-    bit [27:0] bucket[8][WALKS][FILLS][$];
+    bit [27:0] bucket[8][WALKS][$];
     bit [27:0] filler[8][WALKS][$];
     bit [27:0] keys[$];
 
@@ -959,11 +1016,9 @@
         add_bucket(index_of(bank, 200 + count, 0), 1, keys);
       hot[bank] = keys;
       for (int walk = 0; walk < WALKS; walk++) begin
-        for (int fill = 0; fill < FILLS; fill++) begin
-          keys = {};
-          add_bucket(index_of(bank, FILLS * walk + fill, 0), 3, keys);
-          bucket[bank][walk][fill] = keys;
-        end
+        keys = {};
+        add_bucket(index_of(bank, walk, 0), 3, keys);
+        bucket[bank][walk] = keys;
         keys = {};
         for (int count = 0; count < walk; count++)
           add_bucket(index_of(bank, 100 + count, walk + 1), 1, keys);
@@ -980,10 +1035,8 @@
           lookup(filler[bank][walk][position]);
         end
         wait_held(walk, "walks below the one under test");
-        for (int fill = 0; fill < FILLS; fill++)
-          restart_with_waiters(bucket[bank][walk][fill], hot[bank], 12 + fill, walk,
-                               $sformatf("bank %0d walk %0d, %0d hits in front: restart with other keys waiting",
-                                         bank, walk, 12 + fill));
+        restart_with_waiters(bucket[bank][walk], hot[bank], walk,
+                             $sformatf("bank %0d walk %0d: restart with other keys waiting", bank, walk));
         foreach (filler[bank][walk][position])
           free_bucket(address_of(filler[bank][walk][position]), 1);
         wait_quiet();
@@ -1732,14 +1785,22 @@
   // stalls the replays of the other keys waiting on them, two a walk. The
   // replays are granted round robin over the walks, so while both walks
   // have a waiter left neither replays twice in a row, and the in-order
-  // response path shows that order. The delay moves the stall by one cycle.
+  // response path shows that order. The delay moves the stall by one cycle,
+  // and the walks held busy below move the pair up the walk entries.
   task automatic replays_take_turns(bit [27:0] first[$], bit [27:0] second[$], bit [27:0] hot[$],
-                                    int delay, string what);
+                                    bit [27:0] below[$], int delay, string what);
     bit [9:0] tags[$];
     int owner[$];
     longint edges[$];
     int order[$];
     string text;
+    int held;
+    held = host.held_count();
+    foreach (below[position]) begin
+      hold_bucket(address_of(below[position]));
+      lookup(below[position]);
+    end
+    wait_held(held + below.size(), what);
     hold_bucket(address_of(first[0]));
     hold_bucket(address_of(second[0]));
     lookup(first[0]);
@@ -1752,7 +1813,7 @@
       tags.push_back(tag_counter);
       owner.push_back(1);
     end
-    wait_held(2, what);
+    wait_held(held + below.size() + 2, what);
     step(10);
     driver.rsp_hold = 1;
     foreach (hot[position])
@@ -1763,6 +1824,9 @@
     free_bucket(address_of(second[0]), 1);
     step(20 + delay);
     driver.rsp_hold = 0;
+    wait_open(below.size(), what);
+    foreach (below[position])
+      free_bucket(address_of(below[position]), 1);
     wait_quiet();
     foreach (tags[position])
       edges.push_back(board.answered_at[tags[position]]);
@@ -1777,10 +1841,13 @@
                                what, text));
   endtask
 
+  // Each delay puts the two walks two entries further up, walks 6 and 7 at
+  // the last, so the pointer is tried from several places.
   task automatic banks_replay_turns();
     bit [27:0] hot[8][$];
     bit [27:0] first[8][4][$];
     bit [27:0] second[8][4][$];
+    bit [27:0] below[8][4][$];
     bit [27:0] keys[$];
 
     set_table(42'h0_7340_0000, 5'd16, 28'(random.next()));
@@ -1797,6 +1864,10 @@
         keys = {};
         add_bucket(index_of(bank, 2 * delay + 1, 0), 3, keys);
         second[bank][delay] = keys;
+        keys = {};
+        for (int count = 0; count < 2 * delay; count++)
+          add_bucket(index_of(bank, 100 + count, delay + 1), 1, keys);
+        below[bank][delay] = keys;
       end
     end
     commit_table();
@@ -1804,8 +1875,9 @@
       keys = hot[bank];
       warm(keys);
       for (int delay = 0; delay < 4; delay++)
-        replays_take_turns(first[bank][delay], second[bank][delay], hot[bank], delay,
-                           $sformatf("bank %0d, delay %0d: waiters of two walks", bank, delay));
+        replays_take_turns(first[bank][delay], second[bank][delay], hot[bank], below[bank][delay], delay,
+                           $sformatf("bank %0d, delay %0d: waiters of walks %0d and %0d", bank, delay,
+                                     2 * delay, 2 * delay + 1));
     end
   endtask
 
