@@ -28,6 +28,8 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_route_5``  dc279be    sign-off     +41.8     0         +11.4     53         0      5,895
 ``ctx_bank_clean``       a9e9ced    sign-off     +37.8     0         +14.0     519        0      10,794
 ``thermal_ctx_clean``    a9e9ced    sign-off     +41.8     0         +11.4     53         0      5,895
+``ctx_bank_route_5``     685b8bf    sign-off     +26.9     0         +14.7     836        0      10,685
+``thermal_ctx_route_6``  685b8bf    sign-off     +47.8     0         +12.4     89         0      5,611
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -47,7 +49,12 @@ top's unit placement and its first placement with views of the placed bank),
 and ``thermal_ctx_grid.rst`` (the top's grid rebuilt for its drop share and
 the via rules, and run 5, the top's passing sign-off) and
 ``clean_rebuild.rst`` (both levels rebuilt and signed off from a clean
-checkout, the runs of record at a9e9ced).
+checkout, the runs of record at a9e9ced) and ``budget_revision.rst`` (the
+bank's port budget revised once, runs ``ctx_bank_route_5`` and
+``thermal_ctx_route_6``, with flat timing before and after and three DRC
+draws of the top). ``ctx_front_proof.rst`` keeps the proof of the front
+end's surviving mutant, ``handoff_sdc.rst`` the check of the hand-off SDC and
+``power_figures.rst`` the idle and full-load power.
 The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
 DRC, except runs 4 and 5, whose DRC column is the markers of sign-off's own

@@ -261,3 +261,35 @@ same::
 
 The self-test of the checks was not run again, because no check script
 changed.
+
+Fifth run, on the layouts of the revised budget
+-----------------------------------------------
+
+The checks ran on the bank of ``ctx_bank_route_5`` and the top of
+``thermal_ctx_route_6``, both on the bank's port budget version 2, with the
+scripts at 685b8bf and 4 threads. The summed drop read both levels' whole
+sign-off runs of those layouts. Every check passed.
+
+=====================  ==============================================  ============  ======
+Check                  Figure                                          Limit         Result
+=====================  ==============================================  ============  ======
+flat timing            setup +47.0 ps, hold +11.7 ps                   0 ps          pass
+summed IR drop         VDD 0.148 + 1.604 = 1.753%,                     3% per rail   pass
+SLVT share             bank 10.13%, top 14.77%                         25%           pass
+idle power             7.78 of 80.34 mW, 9.7%                          15%           pass
+clock-tree slew        bank 59.0 ps, top 56.0 ps at TT                 60 ps         pass
+scan chain length      longest 448 flops (top), 439 (bank)             500 flops     pass
+scan shift             all 14 bank and 131 top chains                  --            pass
+four-state reset       no unknown control output                       --            pass
+=====================  ==============================================  ============  ======
+
+The worst bank port in flat timing is now ``u_bank1/scan_in[1]`` for setup
+(+60.8 ps at SS) and ``u_bank3/scan_out[13]`` for hold (+29.2 ps at FF).
+The per-port table is ``runs/flat_port_slack_2.csv``, and
+``runs/budget_revision.rst`` compares it with the first.
+
+The bank's SLVT share rose from 3.0% to 10.1%, since its repair now keeps
+20 ps of setup margin, and its idle power from 0.32 to 0.45 mW, mostly
+leakage of the faster cells. The bank's clock-tree slew rose from 49.3 to
+59.0 ps at TT, at ``clkbuf_2_1__f_clk/A``, 1 ps under the limit. The self-test
+of the checks was not run again, because no check script changed.

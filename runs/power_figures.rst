@@ -180,3 +180,26 @@ bank's boundary is booked to the cell that drives it, in the bank or in the
 top. The dump is reused from the power check, so the figures hold for that
 check's netlists only, and the target refuses a dump older than either
 netlist.
+
+Second run, on the layouts of the revised budget
+------------------------------------------------
+
+``make power-figures`` ran again on the layouts of ``ctx_bank_route_5`` and
+``thermal_ctx_route_6``, after the idle power check had simulated the
+workload on their netlists. The windows, corner and activity source are as
+above, with 100% of the pins annotated. The clock gates closed at idle are
+the same: all 128 of the banks and 118 of the top's 120.
+
+=====================  ============  ============  ============  ============  =============
+Power (mW)             Std idle      Std full      SRAM idle     SRAM full     Std idle /
+                                                   (estimate)    (estimate)    full
+=====================  ============  ============  ============  ============  =============
+one bank               0.452         9.084         0.644         14.174        5.0%
+top's own cells        4.171         7.674         none          none          54.4%
+whole block            7.784         80.343        5.156         113.390       9.7%
+=====================  ============  ============  ============  ============  =============
+
+The bank's idle power rose from 0.32 to 0.45 mW, of which 0.05 mW is the
+leakage of the faster cells that the bank's repair now uses (0.085 mW of
+leakage against 0.034), and its full-load power from 8.68 to 9.08 mW. These
+figures are the ones in the README and the integration notes.
