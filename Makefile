@@ -41,10 +41,11 @@ function-bank:
 	signoff run signoff/ctx_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-bank
 
 # Every level from a clean checkout to GDS, each level's whole sign-off run,
-# both levels' hand-off views, then the project's own checks across both
-# levels. The bank's views come before the top, which is built on them.
+# both levels' hand-off views, the project's own checks across both levels,
+# then the hand-off package and the power figures. The bank's views come
+# before the top, which is built on them.
 signoff:
-	scripts/run_tests.sh bank-signoff bank-views top-signoff top-views checks
+	scripts/run_tests.sh bank-signoff bank-views top-signoff top-views checks handoff power-figures
 
 # After a fresh checkout beside a kept build folder: date unchanged sources by
 # their last commit, so that only stages whose inputs' content changed are redone
