@@ -51,17 +51,17 @@ Stand-alone SDC
 ~~~~~~~~~~~~~~~
 
 The project's constraints do not stand alone. They source the sign-off
-installation's helper to find the register whose clock arrival is nearest the
-mean at the level's registers, and they give every port delay against that
-register's clock pin (``-reference_pin``). That register is found on the
-routed layout, and it differs between corners. The hand-off SDC is therefore
-written once for each mode and corner, from a session that loads the routed
-database with the corner's SPEF and reads the constraints as sign-off does.
-It holds plain SDC with the reference pin written out, and reads no other
-file. Its first line names the script that wrote it and the constraint files
-it came from, and the bank's also names the port budget version. The next
-lines give the mean clock arrival and the reference pin's own arrival at that
-corner.
+installation's SDC procedures to find the register whose clock arrival is
+nearest the mean at the level's registers, and they give every port delay
+against that register's clock pin (``-reference_pin``). That register is found
+on the routed layout, and it differs between corners. The hand-off SDC is
+therefore written once for each mode and corner, from a session that loads the
+routed database with the corner's SPEF and reads the constraints as sign-off
+does. It holds plain SDC with the reference pin written out, and reads no
+other file. Its first line names the script that wrote it and the constraint
+files it came from, and the bank's also names the port budget version. The
+next lines give the mean clock arrival and the reference pin's own arrival at
+that corner.
 
 The SDC keeps the constraints' driving cell (``BUFx4_ASAP7_75t_R``) and 5 fF
 load at every port, which the Liberty views leave out.

@@ -1,13 +1,13 @@
 Hand-off SDC against its constraints
 ====================================
 
-The constraints of both levels source the sign-off installation's helper,
-which picks the register nearest the mean clock arrival and makes every port
-delay count from its clock pin. An integrator's timer cannot read that, so
-``make handoff`` writes plain SDC for each level, mode and corner from a
-session that loads the routed database with the corner's SPEF and reads the
-constraints with the clock tree built. The reference pin is then written out
-by name. A second session reads the written SDC on the same database and
+The constraints of both levels source the sign-off installation's SDC
+procedures, which pick the register nearest the mean clock arrival and makes
+every port delay count from its clock pin. An integrator's timer cannot read
+that, so ``make handoff`` writes plain SDC for each level, mode and corner
+from a session that loads the routed database with the corner's SPEF and reads
+the constraints with the clock tree built. The reference pin is then written
+out by name. A second session reads the written SDC on the same database and
 SPEF, and the target fails if the worst setup or hold slack of the level, or
 at any port, moves by more than 0.1 ps.
 
