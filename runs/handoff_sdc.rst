@@ -2,7 +2,7 @@ Hand-off SDC against its constraints
 ====================================
 
 The constraints of both levels source the sign-off installation's SDC
-procedures, which pick the register nearest the mean clock arrival and makes
+procedures, which pick the register nearest the mean clock arrival and make
 every port delay count from its clock pin. An integrator's timer cannot read
 that, so ``make handoff`` writes plain SDC for each level, mode and corner
 from a session that loads the routed database with the corner's SPEF and reads
