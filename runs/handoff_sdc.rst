@@ -97,3 +97,18 @@ such a timer may need escaped. The check that the SDC reads no other file is
 a scan of its text for ``source`` lines and installation paths. The bank
 package's ``flat_port_slack_2.csv`` did not exist yet, so ``make handoff``
 stopped there, as it must, after building everything else.
+
+On the layouts of the revised budget
+------------------------------------
+
+``make handoff`` ran again on the layouts of ``ctx_bank_route_5`` and
+``thermal_ctx_route_6``, with both flat slack tables in place, and built the
+whole package. All 12 comparisons passed, every port within 0.000 ps::
+
+    ctx_bank func slow worst setup slack: 25.557 ps from the constraints, 25.557 ps from the written SDC
+    ctx_bank func slow worst hold slack: 34.935 ps from the constraints, 34.935 ps from the written SDC
+    ctx_bank func slow ports: 785 compared, largest difference 0.000 ps setup and 0.000 ps hold
+    PASS handoff_sdc: ctx_bank func slow, within 0.1 ps
+
+The first runs above read the version 2 constraints on the bank laid out
+for version 1, which is why their bank slack differs.
