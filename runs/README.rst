@@ -54,7 +54,8 @@ bank's port budget revised once, runs ``ctx_bank_route_5`` and
 ``thermal_ctx_route_6``, with flat timing before and after and three DRC
 draws of the top). ``ctx_front_proof.rst`` keeps the proof of the front
 end's surviving mutant, ``handoff_sdc.rst`` the check of the hand-off SDC and
-``power_figures.rst`` the idle and full-load power.
+``power_figures.rst`` the idle and full-load power. ``release_1.0.rst``
+records the release run from a clean checkout of e7f26f9.
 The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
 DRC, except runs 4 and 5, whose DRC column is the markers of sign-off's own
