@@ -18,7 +18,7 @@ Run                               Verdict                                    Tim
 ``make signoff``, ctx_bank        SIGNOFF PASS, 29 checks, record matched    918 s
 ``make signoff``, thermal_ctx     SIGNOFF PASS, 30 checks, record matched    2,720 s
 ``make signoff``, own checks      PASS, every own check                      565 s
-``make signoff``, hand-off        package built, 12 SDC checks within 0.1 ps 40 s
+``make signoff``, hand-off        package built, 12 SDC checks within 0.1    40 s
 ``signoff run --release``, bank   SIGNOFF PASS, 29 checks                    1,330 s
 ``signoff run --release``, top    SIGNOFF PASS, 30 checks                    3,299 s
 CI at e7f26f9                     5 passed, 0 failed                         924 s
