@@ -15,6 +15,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/power.mk
 include tools/proofs.mk
+include flow/proofs.mk
 
 model:
 	$(MAKE) -C model BUILD=$(ROOT)/$(BUILD)/model

@@ -52,8 +52,8 @@ the via rules, and run 5, the top's passing sign-off) and
 checkout, the runs of record at a9e9ced) and ``budget_revision.rst`` (the
 bank's port budget revised once, runs ``ctx_bank_route_5`` and
 ``thermal_ctx_route_6``, with flat timing before and after and three DRC
-draws of the top). ``ctx_front_proof.rst`` keeps the proof of the front
-end's surviving mutant, ``handoff_sdc.rst`` the check of the hand-off SDC and
+draws of the top). ``ctx_front_proof.rst`` and ``ctx_bank_proof.rst`` keep the proofs of the
+front end's and the bank's surviving mutants, ``handoff_sdc.rst`` the check of the hand-off SDC and
 ``power_figures.rst`` the idle and full-load power. ``release_1.0.rst``
 records the release run from a clean checkout of e7f26f9.
 The top's routed runs give setup and hold from sign-off's timing checks,
