@@ -24,13 +24,14 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CI: specification lock, function checks of both levels, the bank through
-# global placement with its equivalence and early checks, the top's early checks
+# global placement with its equivalence and early checks, the top's early checks,
+# and the proof of the bank port's request FIFO pointers
 SIGNOFF_JOBS ?= 8
 CI_OUT := $(BUILD)/ci
 
 .PHONY: test lock-check function-top function-bank restamp
 test:
-	scripts/run_tests.sh lock-check function-top function-bank bank-ci top-ci
+	scripts/run_tests.sh lock-check function-top function-bank bank-ci top-ci fifo-proof
 
 lock-check:
 	signoff lock

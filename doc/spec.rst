@@ -263,7 +263,10 @@ registered at both ends. The response credit loop is 6 cycles with a spine
 station each way and a registered credit counter, and the response FIFO of 8
 covers it, so one bank alone can return a response in every cycle. The bank's
 8-deep request FIFO covers the request credit loop in the same way. A FIFO of
-4 would hold a single hot key to 0.67 lookups per cycle.
+4 would hold a single hot key to 0.67 lookups per cycle. The FIFO is the input
+register and a 7-entry array behind it. The array's read and write pointers
+wrap from entry 6 to entry 0, so index 7 is never read after reset, as
+``make fifo-proof`` proves.
 
 
 Memories and bucket format

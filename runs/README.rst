@@ -53,7 +53,8 @@ checkout, the runs of record at a9e9ced) and ``budget_revision.rst`` (the
 bank's port budget revised once, runs ``ctx_bank_route_5`` and
 ``thermal_ctx_route_6``, with flat timing before and after and three DRC
 draws of the top). ``ctx_front_proof.rst`` and ``ctx_bank_proof.rst`` keep the proofs of the
-front end's and the bank's surviving mutants, ``handoff_sdc.rst`` the check of the hand-off SDC and
+front end's and the bank's surviving mutants, ``bank_port_fifo_proof.rst`` the proof that the
+bank's request FIFO never reads past its array, ``handoff_sdc.rst`` the check of the hand-off SDC and
 ``power_figures.rst`` the idle and full-load power. ``release_1.0.rst``
 records the release run from a clean checkout of e7f26f9.
 The top's routed runs give setup and hold from sign-off's timing checks,
