@@ -14,6 +14,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/clock_report.mk
 include tools/proofs.mk
 include flow/proofs.mk
 
