@@ -1,7 +1,9 @@
 # ctx_bank, constraints shared by both modes
 
+# clock
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition 60 -clock_path [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

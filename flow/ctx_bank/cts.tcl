@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 
 # tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew -max_slew $clock_leaf_slew
 
 # SRAM clock pins onto the tree beside the nearest leaf of their own gated branch
 proc tree_nets {net} {
@@ -89,6 +89,26 @@ foreach {sram root} $sram_clocks {
     $buffer setPlacementStatus PLACED
     puts [format "%s clock from %s beside %s, leaf %.1f um away" [$sram getName] $name \
         [$branch_buffer getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# nets above the leaves
+set leaf_feed [[ord::get_db] findMaster $clock_leaf_feed_buffer]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    if {[[[$driver getInst] getMaster] getName] ni $clock_buffers} continue
+    set leaves 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+            incr leaves
+        }
+    }
+    if {$leaves > $clock_leaf_fanout} {
+        [$driver getInst] swapMaster $leaf_feed
+        puts [format "%s feeds %d leaf buffers on %s, now %s" [[$driver getInst] getName] $leaves \
+            [$net getName] $clock_leaf_feed_buffer]
+    }
 }
 
 # long tree nets

@@ -33,11 +33,20 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
+# Leaves aim at the 37.5 ps that the libraries gave before the SDC limited
+# clock slew. Left to follow the SDC's 60 ps, the tree builder aimed at 46 ps,
+# and the nets above the root gate's leaves reached 52.8 ps at SS.
+set clock_leaf_slew 37.5
 # A tree net that spans more than this gets the strongest buffer as its driver.
 # With the port's gated registers, a BUFx16f that reached 13 leaf buffers across
 # 140 um of the bank left 63 ps at the far ones at TT.
 set clock_long_net 100
 set clock_long_net_buffer BUFx24_ASAP7_75t_SL
+# A tree net that feeds more leaf buffers than this gets a BUFx16f as its
+# driver. The BUFx12f above the leaves drove 9 to 12 of them, whose inputs
+# weigh 2 fF each, and its own edge was 51 ps at SS, 55 ps at the far leaf.
+set clock_leaf_fanout 8
+set clock_leaf_feed_buffer BUFx16f_ASAP7_75t_SL
 
 # repair after the tree
 # The scan inputs' paths carry hold buffers for the early top-side arrival that

@@ -20,15 +20,11 @@ set parasitics [load_parasitics $::env(SPEF)]
 
 # The SDC's own clock-path limit binds at every corner. Without one, the
 # sign-off limit at the typical corner applies and the other corners are
-# measured only.
+# measured only. A sourced file is read where it is sourced, so that a later
+# limit overrides an earlier one, as it does in the SDC itself.
 set limit_ps ""
-set pending [list $::env(SDC_FILE)]
-set read_files {}
-while {[llength $pending]} {
-    set sdc [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$sdc in $read_files} continue
-    lappend read_files $sdc
+proc read_limit {sdc} {
+    upvar #0 limit_ps limit_ps limit_from limit_from
     set stream [open $sdc]
     set text [read $stream]
     close $stream
@@ -43,7 +39,7 @@ while {[llength $pending]} {
             foreach name [regexp -all -inline {[\w./-]+\.sdc} $line] {
                 foreach candidate [list [file join [file dirname $sdc] [file tail $name]] $name] {
                     if {[file exists $candidate]} {
-                        lappend pending $candidate
+                        read_limit $candidate
                         break
                     }
                 }
@@ -51,6 +47,7 @@ while {[llength $pending]} {
         }
     }
 }
+read_limit $::env(SDC_FILE)
 if {$limit_ps eq "" && $::env(CORNER) eq "TT"} {
     set limit_ps $::env(DEFAULT_LIMIT_PS)
     set limit_from "the sign-off limit at the typical corner"
