@@ -192,3 +192,97 @@ runs (first bank placement and first top global route).
      - A restarted walk installs its primary beat only if it still holds
        the set.
      - ``+test=invalidate``, ``model/bank_messages.m``
+
+Clock structure
+---------------
+
+The top's clock structure of release 1.1 (the specification's Clocking
+section) was reviewed in the same way before it was built, by a reviewer who
+had only the requirements and that plan. The reviewer timed a netlist of the
+planned tree against the kit's SS and FF libraries. The run named in the last
+column is the routed top of release 1.1 (``thermal_ctx_route_7``), read by
+``make clock-report`` (``runs/top_clock_1.1.rst``) and by sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The centre buffer drove 184 um of wire to each half buffer. The edge
+       at the half buffer's input came to 74 to 89 ps at SS against the
+       60 ps limit, and a first build read 103 ps.
+     - serious
+     - A repeater halfway (the middle buffers), so that no trunk stage
+       drives more than about 95 um of wire after the entry.
+     - clock slew check, every corner and mode
+   * - C2
+     - A tap in the west slices drove the clock pins of 32 to 48 gates,
+       which gives 73 to 104 ps at SS.
+     - serious
+     - The tree builder builds the tree below each tap as well as below the
+       gates, and gates with spread registers get a copy for each 50 um.
+     - clock slew check, every corner and mode
+   * - C3
+     - The plan's 140 ps from ``clk`` to the bank pins came to 172 to 197 ps
+       in the timed netlist, so the top's mean would be 356 to 381 ps, over
+       the 340 ps target.
+     - moderate
+     - None in the trunk: the routed trunk takes about 205 ps with five
+       stages, and inverters or a second repeater in the channel did not do
+       better. The target stays open, and the specification says what
+       limits it.
+     - ``runs/top_clock_1.1.rst``, insertion
+   * - C4
+     - A pad chain of three buffers and a buffer before the 519-flop gate's
+       leaves put that branch at 12 levels, and a repeater or a sub-tap
+       would make 13 or 14.
+     - moderate
+     - The pad chain is set from measurement, a stage at a time, and group
+       balance adds a stage only where the level count leaves room. The
+       flow counts levels after the tree.
+     - ``runs/top_clock_1.1.rst``, levels
+   * - C5
+     - Gated and free-running registers were not balanced by construction:
+       behind one tap they came at 354 to 389 ps at SS, and the 519 fill
+       registers are port registers.
+     - moderate
+     - The fill gate is copied by stretch, and a group that comes earlier
+       than the mean by more than 8 ps gets delay buffers in front of its
+       gate or group buffer.
+     - sign-off clocks (port registers within 30 ps of the mean)
+   * - C6
+     - The paths between a bank and the ends of the spine share only the
+       centre and middle buffers, so the 5% derates cost about 30 ps of
+       setup at SS and 19 ps of hold at FF on the unshared clock path.
+     - moderate
+     - None structural. Hold repair pays it on the top's side, and the
+       repair stages hold every path into a bank to the port budget.
+     - flat timing, top's bank port report
+   * - C7
+     - The Floorplan section still placed ``clk`` on the west edge.
+     - moderate
+     - The Floorplan section, the interface document, the integration notes
+       and the hand-off SDC give the new pin.
+     - ``make handoff``
+   * - C8
+     - The plan gave the channel rows no supply.
+     - moderate
+     - None needed: the top's M1 and M2 rails follow every row and two of
+       its M5 straps run down the channel, as the grid's DEF shows.
+     - sign-off grid and placement
+   * - C9
+     - The row width of 8.3 um is not a whole number of sites, and the
+       text read as rows of 1.08 um.
+     - minor
+     - Four rows of 0.27 um and 153 sites (8.262 um).
+     - sign-off placement
+   * - C10
+     - The entry wire is about 148 um to the spine's middle, not 118 um.
+     - minor
+     - Corrected in the plan. The routed entry net is 150 um.
+     - ``runs/top_clock_1.1.rst``

@@ -81,9 +81,13 @@ needs its routed netlist together with the SDC.
 Outline and pins
 ----------------
 
-The die is 731.484 x 302.670 um. The lookup port (``lk_*``), ``clk`` and
-``rst_n`` are on the west edge at the spine, and the AXI read port
-(``m_axi_*``) is on the east edge at the spine. Scan pins of the top's own 19
+The die is 731.484 x 302.670 um. The lookup port (``lk_*``) and ``rst_n``
+are on the west edge at the spine, and the AXI read port (``m_axi_*``) is on
+the east edge at the spine. ``clk`` is on the north edge at the middle of the
+die, on M7 at x = 365.7 um, above the channel between ``u_bank5`` and
+``u_bank6``. Release 1.0 had it on the west edge at the spine. It moved so that
+the clock's way to the farthest bank pin is about 460 um of wire instead of
+675 um. Scan pins of the top's own 19
 chains and of ``u_bank0`` and ``u_bank4`` are on the west edge, the other
 banks' scan pins on the east edge. Signals use M1 to M7. M8 and M9 carry
 the supply mesh, which the integrator feeds at bump sites on M9 with a pitch

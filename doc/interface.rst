@@ -17,7 +17,8 @@ Ports
 -----
 
 There is one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz during
-scan shift. Every input is sampled and every output changes at its rising
+scan shift. Its pin is on the north edge at the middle of the die, on M7
+(x = 365.7 um). Every input is sampled and every output changes at its rising
 edge. Every output except ``scan_out`` is driven straight from a register.
 
 =================  ====  =====  ===================================================

@@ -579,12 +579,118 @@ Clocking
 There is one clock, ``clk``, with no asynchronous clocks. Scan shift runs on
 the same pin at 100 MHz.
 
-The top's ``clk`` pin is on the west edge at the spine. A trunk runs along the
-spine to its centre, and a balanced tree from there serves the eight bank clock
-pins and the top's register groups. Each bank's clock pin is at the middle of
-its port edge, so the pins of the upper and lower bank of a column face each
-other across the spine. The top tree balances its sinks against the bank's
-insertion delay, which it takes from the bank's timing views.
+Clock entry and trunk
+~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's clock pin is at the middle of its port edge, so the pins of the
+upper and lower bank of a column face each other across the spine. The bank's
+own tree takes about 160 ps at SS from that pin to the middle of its earliest
+and latest register (about 184 ps to the mean of its registers), and the
+top's registers must be clocked close to the banks' registers, because both
+levels' port budgets count from their own mean. The top's insertion is
+therefore set by the wire and buffers from ``clk`` to the bank pins plus the
+bank's own insertion.
+
+Release 1.0 had ``clk`` on the west edge at the spine. The farthest bank pins
+(``u_bank3`` and ``u_bank7``) are then 642 um along the spine and 33 um across
+it from the pin. A repeated line on M6 or M7 at SS takes about 0.35 ps/um
+here, so those pins could not be reached in under about 230 ps, and with the
+bank's own insertion the top's mean could not come below about 390 ps,
+whatever tree was built. The die's centre is 276 um from the outer bank
+columns, so ``clk`` enters there instead.
+
+``clk`` is a pin on the north edge at the middle of the die (x = 365.7 um), on
+M7, above the 10.4 um channel between ``u_bank5`` and ``u_bank6``. The input
+is driven by a BUFx4 (the port budget's driver, clocks included), which would
+give a 90 ps edge at the end of the 150 um of wire down the channel, against
+the 60 ps clock slew limit. Four rows of 0.27 um (153 sites, 8.262 um wide)
+at the north end of that channel therefore hold the entry buffer, with a tap
+cell at each end of each row. The top's grid reaches them: its M1 and M2
+rails follow the rows, and two of its M5 straps run down the channel.
+
+The trunk is an H-tree along the spine, built of BUFx24 (SLVT), with every
+stage driving at most about 95 um of wire apart from the entry. Its nets keep
+double spacing. Wider wires are not used, because the router keeps a wider
+wire on M4 to M7 only where the vias under it can be as wide.
+
+=====================  ====================================  ===========================================
+Stage                  Place                                 Drives
+=====================  ====================================  ===========================================
+entry                  channel rows, north end               150 um down the channel to the centre
+centre                 spine middle, die centre              the two middle buffers, 92 um either side
+middle (2)             spine middle, 92 um either side       the half buffer 92 um further out
+half (2)               spine middle, 184 um either side      the column and branch buffers of the two
+                                                             columns of its half, 92 um either side
+column (4)             spine middle, at each bank column     the two bank pins of the column, 33 um
+                                                             above and below
+branch (4)             beside the column buffer              the top's branch of the column: a pad
+                                                             chain and two taps 46 um either side
+tap (8)                spine middle, every 92 um             the clock gates and the free-running group
+                                                             of its 92 um slice of the spine
+=====================  ====================================  ===========================================
+
+The four column buffers are the same distance from the centre, so the eight
+bank pins see the same wire and the same buffers. Every stage is placed by a
+script that finds the banks, their clock pins, the channel and the clock gates
+by query, and the trunk cells are locked once they are legalized.
+
+Top registers and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+8,162 of the top's 8,512 flops sit behind 120 clock gates (fan-out 11 to 73,
+and 519 behind the fill register's gate), and 350 run free. A gate is placed
+at the middle of its registers. Five gates (the input, skid and hash stages
+of ``ctx_front``, the fill register and the AXI output register) and a few
+response FIFO entries have registers spread over 50 to 170 um of the spine,
+for example the skid entry's bits next to the lookup pins and next to the hash
+stage. Such a gate gets a copy for each 50 um stretch of its registers, placed
+at the middle of them and sharing the gate's enable and test enable, so that
+no gated branch needs a deep tree of its own. Before the copies the skid
+entry's registers were clocked 90 ps after the top's mean at FF, which a port
+input cannot meet hold against.
+
+Each tap drives the gates of its slice and one group buffer for the slice's
+free-running flops, which takes the place of a gate. The tree builder builds
+the trees below the taps, the gates and the group buffers. It balances each
+of those trees, but not the groups of a slice against each other: a group of
+a few free-running flops came 95 ps before the top's mean at SS. So the
+flow measures the mean arrival of every group after the tree is built, and a
+group that comes more than 8 ps before the top's mean gets a delay buffer
+in front of its gate or group buffer, one in each of up to four rounds, as
+long as its deepest register stays within 12 levels.
+
+The banks' registers are about 160 ps behind the column buffer and the top's
+about 100 ps behind the branch buffer, so the top's branch carries a pad
+chain between the branch buffer and its taps. Its length is set from the
+measured difference after the leaf trees are built, a stage at a time, until
+the top's mean arrival is within 15 ps of the banks' registers at SS.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+=============================================  ==========  ==========
+Part, at SS                                    Plan        Limit
+=============================================  ==========  ==========
+``clk`` to the bank pins                       about 205
+bank pin to the bank's registers (mean)        184         200
+top's mean                                     about 365   340
+top's levels from ``clk`` to any sink          12          12
+=============================================  ==========  ==========
+
+The trunk is five buffers of about 30 ps each and 460 um of wire, so the
+top's mean comes to about 365 ps and misses the 340 ps target. Only a shorter
+tree inside the bank can take it lower.
+
+Every bank and top register shares the entry, centre and middle buffers, and
+a bank shares its half buffer with the top registers of its half of the spine,
+which keeps the clock path that on-chip variation derates between them short.
+
+Both levels' constraints limit the slew on clock paths to 60 ps in both
+modes (``set_max_transition -clock_path``), and both trees are built to meet
+it at SS.
+
+Clock gates
+~~~~~~~~~~~
 
 An ungated tree to eight banks would leave little of the idle power target,
 and a gate near the top's root would add insertion delay that every bank
@@ -745,9 +851,11 @@ plan a spine of 65 um, which the first global route confirms or corrects. The
 die is then about 720 x 300 um (4 x 170 + 3 x 10 um wide, 2 x 113 + 65 um
 high, plus the edges).
 
-``lk_*``, ``clk`` and ``rst_n`` are on the west edge at the spine and
-``m_axi_*`` on the east edge at the spine. The scan pins are split between the
-west and east edges as given under Scan. The top routes signals on M1 to M7,
+``lk_*`` and ``rst_n`` are on the west edge at the spine and ``m_axi_*`` on
+the east edge at the spine. ``clk`` is on the north edge at the middle of the
+die, above the channel between ``u_bank5`` and ``u_bank6``, as the Clocking
+section explains. The scan pins are split between the west and east edges as
+given under Scan. The top routes signals on M1 to M7,
 and M7 crosses the banks.
 
 

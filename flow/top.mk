@@ -75,6 +75,20 @@ $(TOP_OUT)/synth/thermal_ctx.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl
 	SYNTH_LEFS="$(TOP_CELL_LEFS)" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
 	$(SYNTHESIS) 2>&1 | tee $(TOP_LOGS)/synth.log
 
+# clock structure
+# TOP_CLOCK picks the top's clock tree (flow/thermal_ctx/settings.tcl): spine,
+# the default since release 1.1, or builder, release 1.0's. It is kept in a
+# file that changes only with it, so that another structure redoes the stages
+# from the floorplan.
+TOP_CLOCK ?= spine
+export CLOCK_STRUCTURE := $(TOP_CLOCK)
+TOP_CLOCK_STAMP := $(TOP_OUT)/clock_structure
+$(TOP_CLOCK_STAMP): top-clock-force
+	@mkdir -p $(@D)
+	@echo $(TOP_CLOCK) | cmp -s - $@ || echo $(TOP_CLOCK) > $@
+.PHONY: top-clock-force
+top-clock-force:
+
 # layout stages
 # Each stage reads the DEF of the one before and writes its own, so make starts
 # again from the first stage whose script or input changed.
@@ -83,7 +97,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_ASAP7) LEF_FILES="$(TOP_LEFS)" \
 	SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_OUT) \
 	LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_SETTINGS)
 TOP_LAYOUT_COMMON := $(LAYOUT_TOOL_SETTINGS) flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/strict_sdc.tcl \
-	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB)
+	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) $(TOP_CLOCK_STAMP)
 
 # Every stage loads the fast corner beside the slow one, so that hold is seen
 # and repaired where it binds. A stage's result then does not hang on the
@@ -101,7 +115,7 @@ define top_stage
 endef
 
 $(TOP_OUT)/1_floorplan.def: $(TOP_OUT)/synth/thermal_ctx.v flow/thermal_ctx/floorplan.tcl \
-		flow/thermal_ctx/banks.tcl flow/thermal_ctx/pins.tcl $(TOP_LAYOUT_COMMON)
+		flow/thermal_ctx/banks.tcl flow/thermal_ctx/pins.tcl flow/thermal_ctx/clock_entry.tcl $(TOP_LAYOUT_COMMON)
 	$(call top_stage,floorplan,,$<)
 
 $(TOP_OUT)/2_pdn.def: $(TOP_OUT)/1_floorplan.def flow/thermal_ctx/pdn.tcl $(TOP_LAYOUT_COMMON)
@@ -123,9 +137,10 @@ $(TOP_OUT)/7_repair_timing.def: $(TOP_OUT)/6_detail_place.def flow/thermal_ctx/r
 	$(call top_stage,repair_timing,$<)
 
 # clock tree and the repair behind it
-TOP_TREE_COMMON := $(TOP_LAYOUT_COMMON) flow/thermal_ctx/timing.tcl
+TOP_TREE_COMMON := $(TOP_LAYOUT_COMMON) flow/thermal_ctx/timing.tcl flow/thermal_ctx/budget_guard.tcl flow/thermal_ctx/bank_ports.tcl \
+	constraints/ctx_bank/budget_$(BANK_BUDGET).tcl
 
-$(TOP_OUT)/8_cts.def: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/cts.tcl $(TOP_TREE_COMMON)
+$(TOP_OUT)/8_cts.def: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/cts.tcl flow/thermal_ctx/clock_spine.tcl $(TOP_TREE_COMMON)
 	$(call top_stage,cts,$<)
 
 $(TOP_OUT)/9_repair_cts.def: $(TOP_OUT)/8_cts.def flow/thermal_ctx/repair_cts.tcl $(TOP_TREE_COMMON)

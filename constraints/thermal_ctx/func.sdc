@@ -7,6 +7,9 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# clock tree slew, every corner
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # scan shift is off in this mode
 # The layout flow reads this file with flow_scan_free set to 1 and leaves scan_en free,
 # so that the shift paths get hold repair at the functional clock as well.

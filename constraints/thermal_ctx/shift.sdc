@@ -7,6 +7,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# clock tree slew, every corner
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # scan_en is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 

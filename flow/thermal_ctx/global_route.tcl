@@ -5,6 +5,9 @@ source flow/thermal_ctx/timing.tcl
 
 estimate_parasitics -placement
 read_sdc_with_tree
+if {$clock_structure eq "spine"} {
+    source flow/thermal_ctx/budget_guard.tcl
+}
 
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

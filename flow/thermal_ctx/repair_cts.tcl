@@ -5,6 +5,9 @@ source flow/thermal_ctx/timing.tcl
 
 estimate_parasitics -placement
 read_sdc_with_tree
+if {$clock_structure eq "spine"} {
+    source flow/thermal_ctx/budget_guard.tcl
+}
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -41,6 +41,17 @@ set scan_max_length 500
 set scan_planned_length 450
 
 # clock tree
+# CLOCK_STRUCTURE picks the tree: builder, the tree builder's own from a west
+# pin (release 1.0), or spine, a clock entry at the die's north edge and a
+# designed trunk along the spine with the tree builder at the leaves.
+set clock_structure spine
+if {[info exists ::env(CLOCK_STRUCTURE)] && $::env(CLOCK_STRUCTURE) ne ""} {
+    set clock_structure $::env(CLOCK_STRUCTURE)
+}
+if {$clock_structure ni {builder spine}} {
+    error "unknown clock structure $clock_structure"
+}
+
 # Clock wires are estimated with M5's resistance, which the router gives
 # them, rather than the platform's mean of 51 ohm/um.
 set clock_wire_layer M5
@@ -48,10 +59,62 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 
+# spine structure
+# The entry rows sit at the north end of the channel between the two middle
+# banks of the upper row, because the port's BUFx4 cannot drive the channel's
+# length of wire within the clock slew limit. channel_repeater adds a second
+# stack of rows halfway down the channel with a repeater in them.
+set entry_rows 4
+set channel_repeater 0
+set entry_buffer BUFx24_ASAP7_75t_SL
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set column_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx24_ASAP7_75t_SL
+set group_buffer BUFx12f_ASAP7_75t_SL
+set pad_buffer BUFx8_ASAP7_75t_SL
+# A clock gate gets a copy for each 50 um stretch of its registers along the
+# spine.
+set gate_span 50
+# A tap serves a quarter of a bank column's width on each side of it.
+set taps_per_column 2
+# Pad stages between the column buffer and the taps. The first build needs
+# none, and the alignment adds what the measurement asks for, at about 24 ps
+# a stage until one is there to measure.
+set pad_stages 0
+set pad_step_estimate 24
+# Groups earlier than the top's mean by more than group_tolerance at SS get
+# delay buffers of about balance_step each (an SLVT BUFx4 on extracted
+# wires), within max_levels from clk. A group is left alone while it is
+# early by less than half a step.
+set group_tolerance 8
+set balance_buffer BUFx4_ASAP7_75t_SL
+set balance_step 18
+set max_levels 12
+# The top's mean arrival against the banks' registers, at SS. A pad stage
+# moves it by 20 to 35 ps and adds a level, so the alignment stops within
+# about half a stage.
+set clock_align_tolerance 15
+# Trunk nets keep double spacing. The router keeps wider wires on M4 to M7
+# only where the vias under them can be as wide, which is nowhere here.
+set trunk_rule {-spacing {M4:M7 *2}}
+
 # repair after the tree
 set setup_margin 10
-set hold_margin 15
+# With the spine structure, hold is repaired to 10 ps rather than 15. The
+# routed layouts of release 1.0 and of the spine structure kept 12.4 and
+# 11.6 ps of a 15 ps margin on their worst hold paths at FF, so routing took
+# at most 3.4 ps. Most of what the last 5 ps bought were buffers on scan paths
+# that met hold by more than 10 ps already.
+set hold_margin [expr {$clock_structure eq "spine" ? 10 : 15}]
 set port_buffer BUFx4_ASAP7_75t_R
+# With the spine structure the repair stages hold the paths into the banks to
+# the port budget (budget_guard.tcl). The 30 ps make up for the 30 ps of
+# uncertainty and about 18 ps of setup time in the bank's views, less about
+# 10 ps of common path credit and 8 ps kept in hand.
+set budget_guard_max 30
+# The scan outputs' feedthroughs to the top's ports were 21 ps longer on the
+# extracted wires than the limit held them to on the global routes.
+set budget_guard_out 30
 
 # global route
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
