@@ -311,6 +311,27 @@ foreach net [concat $trunk_nets $tap_nets] {
 # branches of a slice against each other and against the free-running group.
 clock_tree_synthesis -clk_nets [lmap net [concat $leaf_nets $tap_nets] {$net getName}] \
     -buf_list $clock_buffers -max_skew $clock_max_skew -no_tree_balance
+
+# feeders of the leaves
+# A tree net that feeds several leaf buffers gets a BUFx16f as its driver: a
+# BUFx6f that fed five leaves of one gate's tree left 63.5 ps at their inputs
+# at SS.
+set feeder [[ord::get_db] findMaster $clock_feeder_buffer]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            incr buffers
+        }
+    }
+    if {$buffers >= $clock_feeder_fanout} {
+        [$driver getInst] swapMaster $feeder
+    }
+}
+
 detailed_placement
 check_placement -verbose
 

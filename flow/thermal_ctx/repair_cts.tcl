@@ -7,6 +7,7 @@ estimate_parasitics -placement
 read_sdc_with_tree
 if {$clock_structure eq "spine"} {
     source flow/thermal_ctx/budget_guard.tcl
+    set_dont_use $repair_dont_use
 }
 
 repair_timing -setup -setup_margin $setup_margin

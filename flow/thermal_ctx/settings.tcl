@@ -82,6 +82,9 @@ set taps_per_column 2
 # a stage until one is there to measure.
 set pad_stages 0
 set pad_step_estimate 24
+# tree nets that feed this many clock buffers or more get a stronger driver
+set clock_feeder_fanout 4
+set clock_feeder_buffer BUFx16f_ASAP7_75t_SL
 # Groups earlier than the top's mean by more than group_tolerance at SS get
 # delay buffers of about balance_step each (an SLVT BUFx4 on extracted
 # wires), within max_levels from clk. A group is left alone while it is
@@ -100,12 +103,10 @@ set trunk_rule {-spacing {M4:M7 *2}}
 
 # repair after the tree
 set setup_margin 10
-# With the spine structure, hold is repaired to 10 ps rather than 15. The
-# routed layouts of release 1.0 and of the spine structure kept 12.4 and
-# 11.6 ps of a 15 ps margin on their worst hold paths at FF, so routing took
-# at most 3.4 ps. Most of what the last 5 ps bought were buffers on scan paths
-# that met hold by more than 10 ps already.
-set hold_margin [expr {$clock_structure eq "spine" ? 10 : 15}]
+# Hold is repaired to 15 ps. With 10 ps, the routed top kept 6.8 ps, but a
+# scan input into the skid entry lost 10.1 ps from the global routes to the
+# extracted wires and missed hold by 0.1 ps in flat timing at FF.
+set hold_margin 15
 set port_buffer BUFx4_ASAP7_75t_R
 # With the spine structure the repair stages hold the paths into the banks to
 # the port budget (budget_guard.tcl). The 30 ps make up for the 30 ps of
@@ -115,6 +116,11 @@ set budget_guard_max 30
 # The scan outputs' feedthroughs to the top's ports were 21 ps longer on the
 # extracted wires than the limit held them to on the global routes.
 set budget_guard_out 30
+
+# Repair behind the tree picks no SLVT cell. Setup repair under the port
+# budget's path limits took 2,300 more of them and left the top with 26% SLVT
+# cells, over the specification's 25%.
+set repair_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 
 # global route
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
