@@ -30,6 +30,8 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_clean``    a9e9ced    sign-off     +41.8     0         +11.4     53         0      5,895
 ``ctx_bank_route_5``     685b8bf    sign-off     +26.9     0         +14.7     836        0      10,685
 ``thermal_ctx_route_6``  685b8bf    sign-off     +47.8     0         +12.4     89         0      5,611
+``ctx_bank_clock_slew``  3e13255    sign-off     +46.4     0         +13.1     --         0      10,630
+``thermal_ctx_route_7``  c2c24f2    sign-off     +31.8     0         +12.1     1,235      0      5,770
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -57,6 +59,12 @@ front end's and the bank's surviving mutants, ``bank_port_fifo_proof.rst`` the p
 bank's request FIFO never reads past its array, ``handoff_sdc.rst`` the check of the hand-off SDC and
 ``power_figures.rst`` the idle and full-load power. ``release_1.0.rst``
 records the release run from a clean checkout of e7f26f9.
+``top_clock_1.0.rst`` and ``top_clock_1.1.rst`` count the top's clock tree,
+repair buffers, hold causes and idle tree power of both releases with one
+script (``make clock-report``). ``ctx_bank_clock_slew.rst`` records the
+bank's tree built within the 60 ps clock-path slew limit at SS,
+``thermal_ctx_route_7.rst`` the top's clock structure along the spine and
+its attempts, and ``release_1.1.rst`` the release run of release 1.1.
 The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
 DRC, except runs 4 and 5, whose DRC column is the markers of sign-off's own
