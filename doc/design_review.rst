@@ -252,8 +252,8 @@ column is the routed top of release 1.1 (``thermal_ctx_route_7``), read by
        registers are port registers.
      - moderate
      - The fill gate is copied by stretch, and a group that comes earlier
-       than the mean by more than 8 ps gets delay buffers in front of its
-       gate or group buffer.
+       than the mean by more than half a delay stage (9 ps) gets delay
+       buffers in front of its gate or group buffer.
      - sign-off clocks (port registers within 30 ps of the mean)
    * - C6
      - The paths between a bank and the ends of the spine share only the

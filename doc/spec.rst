@@ -655,9 +655,9 @@ the trees below the taps, the gates and the group buffers. It balances each
 of those trees, but not the groups of a slice against each other: a group of
 a few free-running flops came 95 ps before the top's mean at SS. So the
 flow measures the mean arrival of every group after the tree is built, and a
-group that comes more than 8 ps before the top's mean gets a delay buffer
-in front of its gate or group buffer, one in each of up to four rounds, as
-long as its deepest register stays within 12 levels.
+group that comes more than half a delay stage (9 ps) before the top's mean
+gets a delay buffer in front of its gate or group buffer, one in each of up
+to four rounds, as long as its deepest register stays within 12 levels.
 
 The banks' registers are about 160 ps behind the column buffer and the top's
 about 100 ps behind the branch buffer, so the top's branch carries a pad
