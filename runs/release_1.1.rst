@@ -14,7 +14,8 @@ were then signed off with the release bars (``signoff run --release``, each
 with its own ``--out``) on the same build: the bank at c2c24f2, whose
 recorded figures 6324cfe leaves as they were, and the top at 6324cfe. CI
 (``.ci/run`` in another fresh clone of c2c24f2 with an empty ``HOME``) passed
-beside it.
+beside it, and again at cdf0adb, the commit of this record, after the
+release runs.
 
 Verdicts
 --------
@@ -31,6 +32,7 @@ Run                               Verdict                                     Ti
 ``signoff run --release``, bank   SIGNOFF PASS, 29 checks                     1,128 s
 ``signoff run --release``, top    SIGNOFF PASS, 30 checks                     2,110 s
 CI at c2c24f2                     6 passed, 0 failed                          795 s
+CI at cdf0adb                     6 passed, 0 failed                          774 s
 ================================  ==========================================  ========
 
 From the logs::
