@@ -14,7 +14,7 @@ were then signed off with the release bars (``signoff run --release``, each
 with its own ``--out``) on the same build: the bank at c2c24f2, whose
 recorded figures 6324cfe leaves as they were, and the top at 6324cfe. CI
 (``.ci/run`` in another fresh clone of c2c24f2 with an empty ``HOME``) passed
-beside it, and again at cdf0adb, the commit of this record, after the
+beside it, and again at cdf0adb, which first held this record, after the
 release runs.
 
 Verdicts
