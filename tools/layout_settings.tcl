@@ -4,3 +4,13 @@
 # limit of the sign-off asks for that. At the top it buffered about 10,000
 # nets over and into the banks at the first global route.
 set_signoff_parts -noise_cures 0
+
+# Repair behind the clock tree
+# The scan outputs' path limits stay missed on estimated wires, and setup
+# repair then stopped short of every other end (a port into the AXI output
+# gate's enable missed by 16.6 ps in flat timing). close_reachable goes on to
+# the ends within reach.
+set repair_behind_tree_settings {set_opt_config -close_reachable 1}
+# Hold repair pads no end that meets its margin. Without this the repair on
+# the global routes took 1,700 buffers at ends that were already over it.
+set hold_repair_options {-hold_missed_only}
