@@ -61,3 +61,19 @@ foreach {interface direction patterns} $::bank_port_interfaces {
     set_max_delay $limit -ignore_clock_latency -through $pins -to [all_outputs]
     puts [format "budget guard %s to output ports: %.1f ps at most from the bank's clock pin" $interface $limit]
 }
+
+# Hold at the ports
+# Repair holds every path to hold_margin, and the paths from and to the top's
+# ports to hold_port_margin: the port paths run along the longest wires from
+# the edge, and lost up to 10 ps of hold from the global routes to the
+# extracted wires, where register-to-register paths lost at most 3.2 ps. The
+# port delays that the repair sees are moved by the difference; sign-off reads
+# the constraints as they are.
+set port_extra [expr {$hold_port_margin - $hold_margin}]
+if {$port_extra > 0} {
+    set reference [at_mean_arrival clk]
+    set_input_delay {*}$reference -min [expr {-$port_extra}] \
+        [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+    set_output_delay {*}$reference -min [expr {-$port_extra}] [all_outputs]
+    puts [format "hold at the ports: %.1f ps more than the %.1f ps margin" $port_extra $hold_margin]
+}

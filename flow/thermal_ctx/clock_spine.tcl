@@ -368,8 +368,11 @@ proc registers_below {net} {
 # The tree builder balances each tree it builds, but not the gated branches of
 # a tap against its free-running group: a group of a few free flops came out
 # 95 ps before the top's mean at SS. A group whose registers are early by more
-# than the tolerance gets a delay buffer in front of its gate or group buffer
-# in each round, as long as its deepest register's level leaves room.
+# than the tolerance gets a delay buffer in each round, as long as its deepest
+# register's level leaves room: behind a clock gate, so that it stands still
+# while the gate is closed (in front of the gates, 121 of them drew 0.44 mW of
+# the top's 4.08 mW at idle in release 1.1), or in front of a free group's
+# buffer.
 proc group_roots {} {
     set roots {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -415,10 +418,34 @@ for {set round 1} {$round <= 4} {incr round} {
             puts [format "%s: %.1f ps early, no level left" [$inst getName] $deficit]
             continue
         }
+        # A small group far from the mean needs several stages, which one
+        # round at a time did not reach in four rounds (m_axi_rready, 30 ps
+        # early after four).
+        set stages [expr {min(max(1, round($deficit / $balance_step)), $max_levels - $deepest)}]
+        # Behind a gate the delay stands still while the gate is closed, but it
+        # leaves the gate's own clock early. A gate whose enable has little
+        # setup slack to give keeps the delay in front (a port into the AXI
+        # output gate missed by 13.4 ps with it behind).
+        set behind [string match ICG* [[$inst getMaster] getName]]
+        if {$behind} {
+            set enable_slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+            if {$enable_slack eq "" || $enable_slack - $stages * $balance_step < $gate_enable_reserve} {
+                set behind 0
+            }
+            puts [format "%s: %.1f ps early, enable slack %s ps, %d stages %s the gate" [$inst getName] \
+                $deficit $enable_slack $stages [expr {$behind ? "behind" : "in front of"}]]
+        }
         lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell $balance_buffer -load_pins [list [$inst getName]/$input] \
-            -location [list [microns $x] [microns $y]] -buffer_name clk_balance -net_name clk_balance_net
-        incr inserted
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            if {$behind} {
+                insert_buffer -buffer_cell $balance_buffer -net [[$inst findITerm GCLK] getNet] \
+                    -location [list [microns $x] [microns $y]] -buffer_name clk_balance -net_name clk_balance_net
+            } else {
+                insert_buffer -buffer_cell $balance_buffer -load_pins [list [$inst getName]/$input] \
+                    -location [list [microns $x] [microns $y]] -buffer_name clk_balance -net_name clk_balance_net
+            }
+            incr inserted
+        }
     }
     puts [format "group balance round %d: mean %.1f ps at SS, %d groups, %d delay buffers added" \
         $round $target [llength $groups] $inserted]
@@ -427,6 +454,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clk_balance* [$inst getName]]} {
+        [[$inst findITerm A] getNet] setSigType CLOCK
         [[$inst findITerm Y] getNet] setSigType CLOCK
     }
 }

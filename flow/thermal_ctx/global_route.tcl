@@ -8,6 +8,8 @@ read_sdc_with_tree
 if {$clock_structure eq "spine"} {
     source flow/thermal_ctx/budget_guard.tcl
     set_dont_use $repair_dont_use
+    unset_dont_use $hold_delay_cells
+    eval $repair_behind_tree_settings
 }
 
 foreach {layer adjustment} $layer_adjustments {
@@ -22,7 +24,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired on placement estimates. On the global routes the trunk's
+# stages came out up to 20 ps slower than extracted, and unevenly, so that a
+# port path into the fill registers read 25.7 ps of hold slack where sign-off
+# found -3.9 ps, against -8.0 ps on placement estimates.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+estimate_parasitics -global_routing
 buffer_bare_ports $port_buffer
 detailed_placement
 check_placement -verbose

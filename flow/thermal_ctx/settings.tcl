@@ -92,6 +92,8 @@ set clock_feeder_buffer BUFx16f_ASAP7_75t_SL
 set group_tolerance 8
 set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step 18
+# setup slack that a gate's enable keeps when its delay goes behind the gate
+set gate_enable_reserve 60
 set max_levels 12
 # The top's mean arrival against the banks' registers, at SS. A pad stage
 # moves it by 20 to 35 ps and adds a level, so the alignment stops within
@@ -103,10 +105,18 @@ set trunk_rule {-spacing {M4:M7 *2}}
 
 # repair after the tree
 set setup_margin 10
-# Hold is repaired to 15 ps. With 10 ps, the routed top kept 6.8 ps, but a
-# scan input into the skid entry lost 10.1 ps from the global routes to the
-# extracted wires and missed hold by 0.1 ps in flat timing at FF.
-set hold_margin 15
+# Hold is repaired to 8 ps, and to 15 ps on the paths from and to the top's
+# ports (budget_guard.tcl). With 10 ps everywhere, the routed top kept 6.8 ps
+# on its register-to-register paths, but a scan input into the skid entry
+# lost 10.1 ps from the global routes to the extracted wires and missed hold
+# by 0.1 ps in flat timing at FF. With 15 ps everywhere, 3,061 scan paths
+# that met hold took a buffer for the margin alone (release 1.1).
+set hold_margin 8
+set hold_port_margin 15
+# options of the layout tool's own for the repair behind the tree, which its
+# settings file fills in
+set hold_repair_options {}
+set repair_behind_tree_settings {}
 set port_buffer BUFx4_ASAP7_75t_R
 # With the spine structure the repair stages hold the paths into the banks to
 # the port budget (budget_guard.tcl). The 30 ps make up for the 30 ps of
@@ -121,6 +131,11 @@ set budget_guard_out 30
 # budget's path limits took 2,300 more of them and left the top with 26% SLVT
 # cells, over the specification's 25%.
 set repair_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+# Hold repair may take the kit's hold delay cells, which its own list bars
+# with every other *xp* cell. One HB cell gives the delay of two or three
+# BUFx2, so the AXI read data and the scan paths need fewer cells, and fewer
+# of them toggle where the read data moves at idle.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
