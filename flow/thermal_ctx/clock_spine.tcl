@@ -386,6 +386,16 @@ proc group_roots {} {
     return $roots
 }
 
+proc enable_from_port {enable} {
+    foreach start [get_fanin -to $enable -startpoints_only -flat] {
+        set name [get_full_name $start]
+        if {[string first / $name] < 0 || [regexp {^u_bank[0-9]+/} $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     read_sdc_with_tree
@@ -423,17 +433,24 @@ for {set round 1} {$round <= 4} {incr round} {
         # early after four).
         set stages [expr {min(max(1, round($deficit / $balance_step)), $max_levels - $deepest)}]
         # Behind a gate the delay stands still while the gate is closed, but it
-        # leaves the gate's own clock early. A gate whose enable has little
-        # setup slack to give keeps the delay in front (a port into the AXI
-        # output gate missed by 13.4 ps with it behind).
+        # leaves the gate's own clock early. A gate keeps the delay in front
+        # when its enable has little setup slack to give (a port into the AXI
+        # output gate missed by 13.4 ps with it behind), or when the enable
+        # comes from a port of the top or of a bank, whose budget counts from
+        # the mean arrival (a bank's read request into its slot gate took
+        # 598.9 ps of the 580 ps budget with it behind).
         set behind [string match ICG* [[$inst getMaster] getName]]
         if {$behind} {
-            set enable_slack [get_property [get_pins [$inst getName]/ENA] slack_max]
-            if {$enable_slack eq "" || $enable_slack - $stages * $balance_step < $gate_enable_reserve} {
+            set enable [get_pins [$inst getName]/ENA]
+            set enable_slack [get_property $enable slack_max]
+            set from_port [enable_from_port $enable]
+            if {$from_port || $enable_slack eq ""
+                    || $enable_slack - $stages * $balance_step < $gate_enable_reserve} {
                 set behind 0
             }
-            puts [format "%s: %.1f ps early, enable slack %s ps, %d stages %s the gate" [$inst getName] \
-                $deficit $enable_slack $stages [expr {$behind ? "behind" : "in front of"}]]
+            puts [format "%s: %.1f ps early, enable slack %s ps%s, %d stages %s the gate" [$inst getName] \
+                $deficit $enable_slack [expr {$from_port ? " from a port" : ""}] $stages \
+                [expr {$behind ? "behind" : "in front of"}]]
         }
         lassign [$inst getLocation] x y
         for {set stage 0} {$stage < $stages} {incr stage} {
