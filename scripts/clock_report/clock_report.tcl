@@ -480,15 +480,20 @@ switch $step {
             } else {
                 set objects {}
             }
+            # paths from the top's ports are repaired to their own margin
+            set margin $hold_margin
+            if {$group in {axi_rdata input_port} && [info exists hold_port_margin]} {
+                set margin $hold_port_margin
+            }
             set under_zero 0
             set under_margin 0
             foreach object $objects {
                 set slack [get_property $object slack_min]
                 if {$slack eq "" || abs($slack) > 1e20} continue
                 incr under_zero [expr {$slack < 0}]
-                incr under_margin [expr {$slack < $hold_margin}]
+                incr under_margin [expr {$slack < $margin}]
             }
-            lappend rows [list $group [llength $objects] $under_zero $under_margin $hold_margin]
+            lappend rows [list $group [llength $objects] $under_zero $under_margin $margin]
         }
         write_csv hold_endpoints.csv {group endpoints under_zero under_margin margin_ps} $rows
 

@@ -221,7 +221,7 @@ def main():
     # hold buffers and their paths
     holds = read_rows(folder, "holds.csv")
     endpoints = {row["group"]: row for row in read_rows(folder, "hold_endpoints.csv")}
-    margin = number(next(iter(endpoints.values())), "margin_ps", "hold_endpoints.csv")
+    margins = {group: number(row, "margin_ps", "hold_endpoints.csv") for group, row in endpoints.items()}
     paths = {}
     count = arguments.paths
     for group, _, _ in GROUPS:
@@ -354,7 +354,7 @@ def main():
              "feeds, and back to the cell or port that drives it. The first group that matches takes it.",
              "The causes are read at FF on the layout after the tree, before any hold repair",
              f"(``8_cts.def``), with placement parasitics, propagated clocks and scan_en left free as in",
-             f"the flow. Repair pads every endpoint under its margin of {margin:g} ps.", ""]
+             f"the flow. Repair pads every endpoint under its group's margin.", ""]
     rows = []
     for group, title, rule in GROUPS:
         members = [row for row in holds if row["group"] == group]
@@ -364,13 +364,14 @@ def main():
         if ends is None:
             fail(f"hold_endpoints.csv has no row for {group}")
         rows.append([title, rule, f"{behind:,}", f"{routes:,}", f"{len(members):,}",
-                     f"{int(ends['endpoints']):,}", f"{int(ends['under_zero']):,}", f"{int(ends['under_margin']):,}"])
+                     f"{int(ends['endpoints']):,}", f"{int(ends['under_zero']):,}", f"{margins[group]:g}",
+                     f"{int(ends['under_margin']):,}"])
     behind_all = sum(1 for row in holds if row["stage"] == "hold_behind_tree")
-    rows.append(["all", "", f"{behind_all:,}", f"{len(holds) - behind_all:,}", f"{len(holds):,}", "", "", ""])
+    rows.append(["all", "", f"{behind_all:,}", f"{len(holds) - behind_all:,}", f"{len(holds):,}", "", "", "", ""])
     if behind_all != cells["hold_behind_tree"] or len(holds) - behind_all != cells.get("hold_global_route", 0):
         fail("the grouped hold buffers are not the hold buffers counted by role")
     text += table(["Group", "Paths", "Behind tree", "Global route", "Buffers", "Endpoints",
-                   "Under 0", f"Under {margin:g}"], rows)
+                   "Under 0", "Margin", "Under margin"], rows)
     text += ["", "Endpoints count the group's pins before repair, with their hold slack under 0 and under",
              "the margin. Per path the tables give the hold slack, the clock latency at the launching and",
              "capturing register, the part of the slack that the 5% derates on the clock paths cost (the",
@@ -391,7 +392,7 @@ def main():
                          f"{path['skew']:.1f}", f"{path['data']:.1f}",
                          "" if path["input_delay"] is None else f"{path['input_delay']:.1f}"])
         text += table(["From", "To", "Slack", "Launch", "Capture", "Derates", "Skew", "Data", "Input"], rows)
-        text += [""] + wrap(cause(title, group_paths, margin, endpoints[group]))
+        text += [""] + wrap(cause(title, group_paths, margins[group], endpoints[group]))
 
     # power
     total = [row for row in power if row["part"] == "top_own"]
