@@ -656,8 +656,16 @@ of those trees, but not the groups of a slice against each other: a group of
 a few free-running flops came 95 ps before the top's mean at SS. So the
 flow measures the mean arrival of every group after the tree is built, and a
 group that comes more than half a delay stage (9 ps) before the top's mean
-gets a delay buffer in front of its gate or group buffer, one in each of up
-to four rounds, as long as its deepest register stays within 12 levels.
+gets as many delay buffers as its lead needs, in each of up to four rounds,
+as long as its deepest register stays within 12 levels. A free-running
+group gets them in front of its group buffer. A gated group gets them behind
+its gate, where they stand still while the gate is closed, unless the gate's
+enable starts at a port of the top or of a bank, or has under 60 ps of setup
+slack beside the delay. Such a gate must see the clock late as well: the port
+budgets count from the mean arrival, and the gating check of an ICGx1 takes
+about 78 ps at SS. The gates of the lookup stages, the AXI output and fill
+registers, the read-request slots and a few response entries keep their
+delay in front.
 
 The banks' registers are about 160 ps behind the column buffer and the top's
 about 100 ps behind the branch buffer, so the top's branch carries a pad
