@@ -148,6 +148,11 @@ Attempts that did not land
   below them, would save the 18 leaf buffers on the tap nets (240 uW). The
   busiest tap drives 73 gate clock pins, whose edge came to 167 ps at SS on
   placement estimates, so this was dropped at the tree stage.
+- The scan outputs' path limits set pin by pin (b16), each from that pin's
+  own clock-to-output time in the bank's view, instead of one limit from the
+  earliest of them. Setup repair then spent its effort on the scan inputs'
+  limits, and ``scan_out`` from ``u_bank6`` took 702.4 ps of its 680 ps at
+  the top's side, against 689.7 ps in b14, so the single limit stays.
 - A shorter tree inside the bank, for the insertion target, is in
   ``ctx_bank_clock_insertion.rst``. It did not land.
 
