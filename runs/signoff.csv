@@ -31,7 +31,7 @@ thermal_ctx,bench_lookups_per_cycle,1
 thermal_ctx,bench_misses_per_rtt,104.4
 thermal_ctx,bench_mixed_lookups_per_cycle,0.904
 thermal_ctx,bench_walks,14
-thermal_ctx,cell_area_um2,5770.22
+thermal_ctx,cell_area_um2,5457.09
 thermal_ctx,core_area_um2,131504
 thermal_ctx,die_area_um2,221398
 thermal_ctx,excepted_endpoints,0
