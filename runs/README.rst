@@ -32,6 +32,7 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_route_6``  685b8bf    sign-off     +47.8     0         +12.4     89         0      5,611
 ``ctx_bank_clock_slew``  3e13255    sign-off     +46.4     0         +13.1     --         0      10,630
 ``thermal_ctx_route_7``  c2c24f2    sign-off     +31.8     0         +12.1     1,235      0      5,770
+``thermal_ctx_route_8``  c1f0a48    sign-off     +57.5     0         +5.5      1,324      0      5,457
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -64,7 +65,11 @@ repair buffers, hold causes and idle tree power of both releases with one
 script (``make clock-report``). ``ctx_bank_clock_slew.rst`` records the
 bank's tree built within the 60 ps clock-path slew limit at SS,
 ``thermal_ctx_route_7.rst`` the top's clock structure along the spine and
-its attempts, and ``release_1.1.rst`` the release run of release 1.1.
+its attempts, ``thermal_ctx_hold_power.rst`` the hold repair and the group
+delays behind the gates (run ``thermal_ctx_route_8``, picture
+``thermal_ctx_route_8.png``), ``ctx_bank_clock_insertion.rst`` a shorter
+bank tree that did not land, and ``release_1.1.rst`` the release runs of
+release 1.1, the final build and the first.
 The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
 DRC, except runs 4 and 5, whose DRC column is the markers of sign-off's own

@@ -141,6 +141,20 @@ logic                                       12,219   30
 The delay buffers draw less than in release 1.1 (465 uW) but more than in
 b1 (80 uW), since the gates fed from ports keep theirs in front.
 
+The release build of c1f0a48 gave the same layout as b14 and is run
+``thermal_ctx_route_8``. Its top, routed:
+
+.. image:: thermal_ctx_route_8.png
+   :width: 600
+
+From its sign-off and own checks::
+
+    PASS  slack        36 of 36 items passed
+    figures: setup_slack_ns=0.057458 hold_slack_ns=0.005516
+    PASS flat_timing: setup 38.2 ps, hold 3.7 ps, worst bank port 38.1 ps over func and shift at SS and FF (of 12_final.def, extracted from the routed wires)
+    clock_slew/top_func_SS: PASS clock_slew func SS: 58.4 ps worst at clk_centre/A, 10982 pins, 8520 sinks, limit 60 ps (set_max_transition -clock_path in func.sdc), parasitics read from top.spef
+    port_skew/func/SS/clk: 0.017026 ns (at most 0.05), u_axi.fill_data[3]$_DFF_P_/CLK at 0.346, mean 0.363; 0 of 892 port registers over
+
 Attempts that did not land
 --------------------------
 
