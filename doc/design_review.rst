@@ -200,8 +200,10 @@ The top's clock structure of release 1.1 (the specification's Clocking
 section) was reviewed in the same way before it was built, by a reviewer who
 had only the requirements and that plan. The reviewer timed a netlist of the
 planned tree against the kit's SS and FF libraries. The run named in the last
-column is the routed top of release 1.1 (``thermal_ctx_route_7``), read by
-``make clock-report`` (``runs/top_clock_1.1.rst``) and by sign-off.
+column is the first routed top of release 1.1 (``thermal_ctx_route_7``),
+read by ``make clock-report`` and by sign-off. The release's final build
+(``runs/thermal_ctx_hold_power.rst``) keeps the same structure, and
+``runs/top_clock_1.1.rst`` now reads that build.
 
 .. list-table::
    :header-rows: 1

@@ -111,7 +111,8 @@ least 16 cycles. The handshake outputs fall at the first edge that samples it
 low, and ``lk_req_ready`` rises within 8 cycles after it is sampled high.
 
 The clock insertion below was measured on the routed layouts of release 1.1
-(``thermal_ctx_route_7`` on the bank of ``runs/ctx_bank_clock_slew.rst``)
+(run b14 of ``runs/thermal_ctx_hold_power.rst`` on the bank of
+``runs/ctx_bank_clock_slew.rst``)
 with the hand-off SPEF, in one session for each corner, with the 5% derate
 early and late, by the sessions that write the hand-off SDC (``make
 handoff``, whose SDC files repeat these figures in their header). The mean
@@ -123,15 +124,15 @@ of 408.6 ps at SS and 277.7 ps at FF from its west pin.
 ===========  ======  ============  ======================================================  ===============
 Level        Corner  Mean arrival  Reference register (clock pin ``CLK``)                   Early / late
 ===========  ======  ============  ======================================================  ===============
-thermal_ctx  SS      355.5 ps      ``u_merge.g_bank[5].g_entry[4].stored[71]$_DFF_P_``      326.6 / 384.4
-thermal_ctx  FF      243.9 ps      ``u_merge.g_bank[0].g_entry[0].stored[38]$_DFF_P_``      225.7 / 262.0
+thermal_ctx  SS      357.9 ps      ``u_merge.g_bank[7].g_entry[7].stored[72]$_DFF_P_``      329.2 / 386.6
+thermal_ctx  FF      246.0 ps      ``u_merge.g_bank[7].g_entry[0].stored[26]$_DFF_P_``      227.7 / 264.4
 ctx_bank     SS      183.0 ps      ``u_walker.queue_btag_q[7][12]$_DFFE_PP_``               167.5 / 198.6
 ctx_bank     FF      116.3 ps      ``u_walker.queue_set_q[3][6]$_DFFE_PP_``                 106.9 / 125.7
 ===========  ======  ============  ======================================================  ===============
 
 For example, at SS an ``lk_req_key`` bit launched by a register that sees the
 clock at the block's mean arrival has 400 ps to reach the pin, so it must be
-there about 756 ps after the clock edge reaches ``clk``.
+there about 758 ps after the clock edge reaches ``clk``.
 
 Constraints
 -----------
@@ -188,8 +189,8 @@ Power
 -----
 
 The figures are at the typical corner (TT, 0.7 V, 25 C) on the routed
-layouts of release 1.1 (``thermal_ctx_route_7`` on the bank of
-``runs/ctx_bank_clock_slew.rst``), from ``make power-figures``. The activity is the testbench's sustained workload
+layouts of release 1.1 (run b14 of ``runs/thermal_ctx_hold_power.rst`` on
+the bank of ``runs/ctx_bank_clock_slew.rst``), from ``make power-figures``. The activity is the testbench's sustained workload
 (``+test=workload``, seed 1) simulated on the routed netlists, with every pin
 annotated from its dump. Full load is the window from 13,918.5 to
 15,518.5 ns (1,600 cycles of hits with 25% misses, ``lk_req_valid`` held
@@ -201,9 +202,9 @@ Power (mW)             Standard cells        SRAMs (estimate)
 ---------------------  --------------------  ----------------------
 Part                   Idle      Full load   Idle        Full load
 =====================  ========  ==========  ==========  ==========
-one bank (mean of 8)   0.408     9.059       0.644       14.171
-top's own cells        4.076     7.799       --          --
-whole block            7.339     80.271      5.156       113.369
+one bank (mean of 8)   0.408     9.060       0.644       14.171
+top's own cells        3.549     7.251       --          --
+whole block            6.812     79.728      5.156       113.369
 =====================  ========  ==========  ==========  ==========
 
 The idle figure is the card's idle rating. In it every one of the 128 clock
@@ -211,10 +212,11 @@ gates of the banks is closed, and 132 of the top's 135 (120 gates and their
 copies). The three that stay open are the output registers' gates of the
 response merge and of the AXI read port (with its copy), whose enable is 1
 whenever the output register is empty. The standard cells' idle power is
-9.1% of their full-load power, against the specification's 15%. Leakage is
+8.5% of their full-load power, against the specification's 15%. Leakage is
 0.73 mW of the idle figure at TT and was not computed at SS. Release 1.0 drew
 7.784 mW at idle and 80.343 mW at full load, and its top's own cells 4.171 and
-7.674 mW.
+7.674 mW. The first build of release 1.1 drew 7.339 and 80.271 mW, and its
+top's own cells 4.076 and 7.799 mW.
 
 The SRAM figures are estimates. The SRAM views charge a flat energy on each
 clock edge whatever the enables do, so the SRAM columns follow the SRAMs'
