@@ -32,7 +32,7 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_route_6``  685b8bf    sign-off     +47.8     0         +12.4     89         0      5,611
 ``ctx_bank_clock_slew``  3e13255    sign-off     +46.4     0         +13.1     --         0      10,630
 ``thermal_ctx_route_7``  c2c24f2    sign-off     +31.8     0         +12.1     1,235      0      5,770
-``thermal_ctx_route_8``  c1f0a48    sign-off     +57.5     0         +5.5      1,324      0      5,457
+``thermal_ctx_route_8``  5fc5fe2    sign-off     +57.5     0         +5.5      1,324      0      5,457
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after

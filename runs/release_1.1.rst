@@ -1,24 +1,26 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 6b1abff. Its design is that of c1f0a48: the commits in
-between hold run records, documents, the clock report's scripts and
-``runs/signoff.csv``, where 6b1abff records the top's cell area, which the
-smaller count of hold buffers moved. c1f0a48 was checked out afresh with an
-empty build folder, and ``make signoff`` rebuilt both levels from the
-checkout to GDS, ran each level's whole sign-off, wrote both levels' views,
-ran the project's own checks and built the hand-off package and the power
-figures. The top's whole run failed on its record alone, so the placement
-group was run again with ``--record`` on that build and the figure committed
-as 6b1abff. Both levels were then signed off with the release bars
-(``signoff run --release``, each with its own ``--out``) on the same build:
-the bank at c1f0a48, whose recorded figures 6b1abff leaves as they were, and
-the top at 6b1abff. CI (``.ci/run`` in another fresh clone, with an empty
-``HOME``) passed at a48d8ce, which holds the design of c1f0a48.
+Release 1.1 is commit 5fc5fe2. It was checked out afresh with an empty build
+folder, and ``make signoff`` rebuilt both levels from the checkout to GDS,
+ran each level's whole sign-off, wrote both levels' views, ran the project's
+own checks and built the hand-off package and the power figures. Every step
+passed, the record included. Both levels were then signed off with the
+release bars (``signoff run --release``, each with its own ``--out``) on the
+same build. CI (``.ci/run`` in another fresh clone of 5fc5fe2, with an empty
+``HOME``) passed beside it.
 
-A first build of release 1.1, commit 6324cfe, was signed off the same way
-before the hold repair and the group delays were changed
-(``thermal_ctx_hold_power.rst``). Its record follows this one.
+Two builds came before it. The first build of release 1.1, commit 6324cfe,
+signed off before the hold repair and the group delays were changed
+(``thermal_ctx_hold_power.rst``), and its record follows this one. A second
+build, c1f0a48 with its top's cell area recorded at 6b1abff, signed off the
+same way: SIGNOFF PASS for the bank (29 checks, 1,235 s) and the top (30
+checks, 2,894 s) with the release bars, every own check passed, and CI
+passed at a48d8ce. Its top's side of ``scan_out`` from ``u_bank6`` took
+689.7 ps of its 680 ps, which 5fc5fe2 mends by swapping the scan outputs'
+feedthrough cells for SLVT ones after routing. Its other figures are those
+of 5fc5fe2 in the table below, but for the top's SLVT share (6.8%) and its
+power (3.549 and 7.251 mW).
 
 Verdicts
 --------
@@ -26,35 +28,37 @@ Verdicts
 ================================  ==========================================  ========
 Run                               Verdict                                     Time
 ================================  ==========================================  ========
-``make signoff``, ctx_bank        SIGNOFF PASS, 29 checks, record matched     742 s
-``make signoff``, thermal_ctx     SIGNOFF FAIL, 29 passed, record failed      2,468 s
-``make signoff``, own checks      PASS, every own check                       477 s
-``make signoff``, hand-off        package built, 12 SDC checks within 0.1     35 s
-``make signoff``, power figures   built                                       113 s
-``--only placement --record``     figures written, 3 of them                  70 s
-``signoff run --release``, bank   SIGNOFF PASS, 29 checks                     1,235 s
-``signoff run --release``, top    SIGNOFF PASS, 30 checks                     2,894 s
-CI at a48d8ce                     6 passed, 0 failed                          807 s
+``make signoff``, ctx_bank        SIGNOFF PASS, 29 checks, record matched     778 s
+``make signoff``, thermal_ctx     SIGNOFF PASS, 30 checks, record matched     2,487 s
+``make signoff``, own checks      PASS, every own check                       488 s
+``make signoff``, hand-off        package built, 12 SDC checks within 0.1     31 s
+``make signoff``, power figures   built                                       83 s
+``signoff run --release``, bank   SIGNOFF PASS, 29 checks                     1,279 s
+``signoff run --release``, top    SIGNOFF PASS, 30 checks                     2,940 s
+CI at 5fc5fe2                     6 passed, 0 failed                          888 s
 ================================  ==========================================  ========
 
 From the logs::
 
     SIGNOFF PASS ctx_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    FAIL  record       24 of 25 items passed, 0 s
-            fail cell_area_um2: 5457.1, recorded as 5770.2 (within 115)
-    SIGNOFF FAIL thermal_ctx (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
-    PASS checks: every own check passed
+    SIGNOFF PASS thermal_ctx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     PASS flat_timing: setup 38.2 ps, hold 3.7 ps, worst bank port 38.1 ps over func and shift at SS and FF (of 12_final.def, extracted from the routed wires)
+    PASS checks: every own check passed
     SIGNOFF PASS ctx_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
     SIGNOFF PASS thermal_ctx: 30 passed; not applicable: frozen, antenna, rebuilt, faults           (--release)
 
-Every other figure of both levels lies within 2% of the recorded ones. The
-clean build's final DEFs are the same as those of the working runs: the bank
-is byte for byte the bank of the first build (MD5 ``1ad8cc74``), and the top
-is run b14 of ``thermal_ctx_hold_power.rst`` but for the DEF's first comment
-line (MD5 of the release DEF ``b6b68a9d``, GDS ``bf2130fd``). The clock
-report ran on the clean build (``top_clock_1.1.rst``), and the routed report
-of the bank ports on it gave the top's side of every port.
+One CI run, at 0e72b0a, failed in the top's mutant run before any mutant
+was judged: the sign-off command's runner could not start the bench script
+that it had just written (``prlimit: failed to execute ... test=workload.sh:
+Text file busy``). The next CI run, at 5fc5fe2, passed, and the whole and
+release runs of both levels ran every mutant.
+
+The clean build's final DEFs are the same as those of the working runs: the
+bank is byte for byte the bank of the first build (MD5 ``1ad8cc74``), and the
+top is run b17 of ``thermal_ctx_hold_power.rst`` but for the DEF's first
+comment line (MD5 of the release DEF ``1aed589e``, GDS ``b8aedfe4``). The
+clock report ran on the clean build (``top_clock_1.1.rst``), and so did the
+routed report of the bank ports, which gave the top's side of every port.
 
 Releases side by side
 ---------------------
@@ -66,7 +70,7 @@ and its clock report (``top_clock_1.1.rst`` at 6324cfe). The 1.1 column is
 this run and ``top_clock_1.1.rst``.
 
 =========================================  ======================  ======================  ======================
-Figure                                     Release 1.0 (e7f26f9)   1.1 first (6324cfe)     Release 1.1 (6b1abff)
+Figure                                     Release 1.0 (e7f26f9)   1.1 first (6324cfe)     Release 1.1 (5fc5fe2)
 =========================================  ======================  ======================  ======================
 bank setup SS / hold FF                    +26.9 / +14.7 ps        +46.4 / +13.1 ps        +46.4 / +13.1 ps
 top setup SS / hold FF                     +47.8 / +12.4 ps        +31.8 / +12.1 ps        +57.5 / +5.5 ps
@@ -74,8 +78,8 @@ flat setup / hold, both levels             +47.0 / +11.7 ps        +6.5 / +10.7 
 flat, worst bank port                      +60.8 / +29.2 ps        +34.0 ps                +38.1 ps
 hit latency, lookups per cycle             9 cycles, 1.000         9 cycles, 1.000         9 cycles, 1.000
 misses per round trip                      104.4                   104.4                   104.4
-SLVT share, bank / top                     10.1% / 14.8%           9.0% / 6.2%             9.0% / 6.8%
-idle / full-load standard-cell power       7.78 / 80.34 mW         7.34 / 80.27 mW         6.81 / 79.73 mW
+SLVT share, bank / top                     10.1% / 14.8%           9.0% / 6.2%             9.0% / 7.5%
+idle / full-load standard-cell power       7.78 / 80.34 mW         7.34 / 80.27 mW         6.82 / 79.73 mW
                                            (9.7%)                  (9.1%)                  (8.5%)
 top's own cells, idle / full load          4.17 / 7.67 mW          4.08 / 7.80 mW          3.55 / 7.25 mW
 top's tree at idle                         1.46 mW                 1.89 mW                 1.76 mW
@@ -92,7 +96,7 @@ top's clock buffers                        604                     1,076        
 top's hold buffers                         6,372                   5,305                   1,336
 port registers from the mean, bank / top   13.3 / 13.1 ps          8.2 / 29.1 ps           8.2 / 17.0 ps
 clock-tree slew at SS, bank / top          62.1 / 66.7 ps          49.7 / 58.2 ps          49.7 / 58.4 ps
-top's side of the bank ports, worst        fill 643.6 of 640 ps    scan_out 688.6 of 680   scan_out 689.7 of 680
+top's side of the bank ports, worst        fill 643.6 of 640 ps    scan_out 688.6 of 680   scan_out 654.1 of 680
 die area, bank / top                       20,281 / 221,398 um2    20,281 / 221,398 um2    20,281 / 221,398 um2
 top's cell area                            --                      5,770.2 um2             5,457.1 um2
 top's global route overflow                89                      1,235                   1,324
@@ -113,6 +117,8 @@ the gates' enables allow, so the tree draws 0.13 mW less at idle. The top's
 mean insertion rose by 3.5 ps, since the groups behind the gates now meet the
 mean more closely and pull it up. The flat setup margin of 38.2 ps is no
 longer on the AXI output register's gate, whose delay stays in front of it.
+The scan outputs' 216 feedthrough cells in SLVT bring ``scan_out`` to
+654.1 ps of its 680 ps and the top's SLVT share to 7.5%.
 
 Not checked
 -----------

@@ -113,13 +113,17 @@ b10     hold on placement estimates at global route      1,629    3.56 / 7.28   
                                                                                                   598.9 ps
 b11     as b10, delays behind every gate                 1,447    --              -0.1 / +3.4     gating
                                                                                                   check
-b14     gates fed from ports keep delay in front         1,336    3.55 / 7.25     +38.2 / +3.7    landed
+b14     gates fed from ports keep delay in front         1,336    3.55 / 7.25     +38.2 / +3.7    ``scan_out``
+                                                                                                  689.7 ps
+b16     scan output limits pin by pin                    1,245    --              --              ``scan_out``
+                                                                                                  702.4 ps
+b17     as b14, scan output feedthroughs in SLVT         1,336    3.55 / 7.25     +38.2 / +3.7    landed
 ======  ===============================================  =======  ==============  ==============  ===========
 
-Sign-off's slack, clocks and electrical groups passed on b14 with setup
-+57.5 ps and hold +5.5 ps, the port registers within 17.0 ps of their mean,
-and the top's mean insertion at 363.0 ps at SS. The release build of c1f0a48
-repeats b14 (``release_1.1.rst``).
+Sign-off's slack, clocks and electrical groups passed on b14 and b17 with
+setup +57.5 ps and hold +5.5 ps, the port registers within 17.0 ps of their
+mean, and the top's mean insertion at 363.0 ps at SS. The release build of
+5fc5fe2 repeats b17 (``release_1.1.rst``).
 
 The idle power of b14 by role, as above:
 
@@ -141,7 +145,23 @@ logic                                       12,219   30
 The delay buffers draw less than in release 1.1 (465 uW) but more than in
 b1 (80 uW), since the gates fed from ports keep theirs in front.
 
-The release build of c1f0a48 gave the same layout as b14 and is run
+Scan output feedthroughs
+------------------------
+
+In b14 ``scan_out`` from ``u_bank6`` still took 689.7 ps of its 680 ps at
+the top's side, as in release 1.1's first build. These feedthroughs run from
+the banks' scan outputs along the spine to the ``scan_out`` ports through
+four or five LVT buffers and inverters, and the flow's path limits on them
+miss by about 90 ps on estimated wires, so setup repair holds them where they
+are. Limits pin by pin made it worse (b16, below). The final stage now swaps
+the 216 buffers and inverters on these feedthroughs for the SLVT flavour of
+the same cell, whose footprint and pins are the same, so the routing stands
+(b17, commit 5fc5fe2). ``scan_out`` then takes at most 654.1 ps (``u_bank1``),
+every port of every bank is within budget version 2 at the top's side, the
+top's SLVT share rises from 6.8% to 7.5%, and sign-off's slack and flat
+timing are unchanged (setup +57.5 and hold +5.5 ps, flat +38.2 and +3.7 ps).
+
+The release build of 5fc5fe2 gave the same layout as b17 and is run
 ``thermal_ctx_route_8``. Its top, routed:
 
 .. image:: thermal_ctx_route_8.png
