@@ -111,7 +111,7 @@ least 16 cycles. The handshake outputs fall at the first edge that samples it
 low, and ``lk_req_ready`` rises within 8 cycles after it is sampled high.
 
 The clock insertion below was measured on the routed layouts of release 1.1
-(run b14 of ``runs/thermal_ctx_hold_power.rst`` on the bank of
+(run b17 of ``runs/thermal_ctx_hold_power.rst`` on the bank of
 ``runs/ctx_bank_clock_slew.rst``)
 with the hand-off SPEF, in one session for each corner, with the 5% derate
 early and late, by the sessions that write the hand-off SDC (``make
@@ -189,7 +189,7 @@ Power
 -----
 
 The figures are at the typical corner (TT, 0.7 V, 25 C) on the routed
-layouts of release 1.1 (run b14 of ``runs/thermal_ctx_hold_power.rst`` on
+layouts of release 1.1 (run b17 of ``runs/thermal_ctx_hold_power.rst`` on
 the bank of ``runs/ctx_bank_clock_slew.rst``), from ``make power-figures``. The activity is the testbench's sustained workload
 (``+test=workload``, seed 1) simulated on the routed netlists, with every pin
 annotated from its dump. Full load is the window from 13,918.5 to
@@ -203,8 +203,8 @@ Power (mW)             Standard cells        SRAMs (estimate)
 Part                   Idle      Full load   Idle        Full load
 =====================  ========  ==========  ==========  ==========
 one bank (mean of 8)   0.408     9.060       0.644       14.171
-top's own cells        3.549     7.251       --          --
-whole block            6.812     79.728      5.156       113.369
+top's own cells        3.552     7.254       --          --
+whole block            6.816     79.731      5.156       113.369
 =====================  ========  ==========  ==========  ==========
 
 The idle figure is the card's idle rating. In it every one of the 128 clock
