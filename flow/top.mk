@@ -75,20 +75,6 @@ $(TOP_OUT)/synth/thermal_ctx.v: $(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl
 	SYNTH_LEFS="$(TOP_CELL_LEFS)" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
 	$(SYNTHESIS) 2>&1 | tee $(TOP_LOGS)/synth.log
 
-# clock structure
-# TOP_CLOCK picks the top's clock tree (flow/thermal_ctx/settings.tcl): spine,
-# the default since release 1.1, or builder, release 1.0's. It is kept in a
-# file that changes only with it, so that another structure redoes the stages
-# from the floorplan.
-TOP_CLOCK ?= spine
-export CLOCK_STRUCTURE := $(TOP_CLOCK)
-TOP_CLOCK_STAMP := $(TOP_OUT)/clock_structure
-$(TOP_CLOCK_STAMP): top-clock-force
-	@mkdir -p $(@D)
-	@echo $(TOP_CLOCK) | cmp -s - $@ || echo $(TOP_CLOCK) > $@
-.PHONY: top-clock-force
-top-clock-force:
-
 # layout stages
 # Each stage reads the DEF of the one before and writes its own, so make starts
 # again from the first stage whose script or input changed.
@@ -97,7 +83,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_ASAP7) LEF_FILES="$(TOP_LEFS)" \
 	SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_OUT) \
 	LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_SETTINGS)
 TOP_LAYOUT_COMMON := $(LAYOUT_TOOL_SETTINGS) flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/strict_sdc.tcl \
-	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) $(TOP_CLOCK_STAMP)
+	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB)
 
 # Every stage loads the fast corner beside the slow one, so that hold is seen
 # and repaired where it binds. A stage's result then does not hang on the

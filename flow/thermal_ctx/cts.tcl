@@ -6,17 +6,7 @@ source flow/thermal_ctx/timing.tcl
 estimate_parasitics -placement
 
 # tree
-if {$clock_structure eq "spine"} {
-    source flow/thermal_ctx/clock_spine.tcl
-} else {
-    # The bank clock pins are sinks like the registers. The tree builder takes
-    # the bank's insertion from the clock tree path tables of its view and
-    # feeds those pins earlier by as much.
-    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-        -max_skew $clock_max_skew
-    detailed_placement
-    check_placement -verbose
-}
+source flow/thermal_ctx/clock_spine.tcl
 
 # tree report
 estimate_parasitics -placement

@@ -47,9 +47,7 @@ tapcell -distance $tap_distance \
     -halo_width_x $row_halo -halo_width_y $row_halo \
     -row_min_width $min_row_width
 
-if {$clock_structure eq "spine"} {
-    source flow/thermal_ctx/clock_entry.tcl
-}
+source flow/thermal_ctx/clock_entry.tcl
 
 source flow/thermal_ctx/pins.tcl
 

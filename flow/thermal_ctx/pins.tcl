@@ -33,16 +33,9 @@ set top_scan [lmap name [port_names {scan_in* scan_out*}] {
 }]
 
 # clock
-# builder: at the middle of the west edge of the spine, on M6 for its low
-# resistance. spine: on the north edge above the middle channel, on M7.
-if {$clock_structure eq "spine"} {
-    place_pin -pin_name clk -layer M7 -location [list [ord::dbu_to_microns $entry_x] $die_height] \
-        -pin_size {0.032 0.192} -force_to_die_boundary
-} else {
-    set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
-    place_pin -pin_name clk -layer M6 -location [list 0 $spine_middle] \
-        -pin_size {0.192 0.032} -force_to_die_boundary
-}
+# On the north edge above the middle channel, on M7.
+place_pin -pin_name clk -layer M7 -location [list [ord::dbu_to_microns $entry_x] $die_height] \
+    -pin_size {0.032 0.192} -force_to_die_boundary
 
 # West edge: the scan chains of u_bank0 below, those of u_bank4 above, and the
 # lookup port, reset, scan enable and the top's own chains between them.

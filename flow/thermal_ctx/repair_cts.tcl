@@ -5,12 +5,10 @@ source flow/thermal_ctx/timing.tcl
 
 estimate_parasitics -placement
 read_sdc_with_tree
-if {$clock_structure eq "spine"} {
-    source flow/thermal_ctx/budget_guard.tcl
-    set_dont_use $repair_dont_use
-    unset_dont_use $hold_delay_cells
-    eval $repair_behind_tree_settings
-}
+source flow/thermal_ctx/budget_guard.tcl
+set_dont_use $repair_dont_use
+unset_dont_use $hold_delay_cells
+eval $repair_behind_tree_settings
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

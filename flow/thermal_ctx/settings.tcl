@@ -41,22 +41,10 @@ set scan_max_length 500
 set scan_planned_length 450
 
 # clock tree
-# CLOCK_STRUCTURE picks the tree: builder, the tree builder's own from a west
-# pin (release 1.0), or spine, a clock entry at the die's north edge and a
-# designed trunk along the spine with the tree builder at the leaves.
-set clock_structure spine
-if {[info exists ::env(CLOCK_STRUCTURE)] && $::env(CLOCK_STRUCTURE) ne ""} {
-    set clock_structure $::env(CLOCK_STRUCTURE)
-}
-if {$clock_structure ni {builder spine}} {
-    error "unknown clock structure $clock_structure"
-}
-
 # Clock wires are estimated with M5's resistance, which the router gives
 # them, rather than the platform's mean of 51 ohm/um.
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 
 # spine structure
