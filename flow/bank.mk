@@ -57,7 +57,7 @@ $(BANK_OUT)/% bank-check-defects: export LEF_FILES := $(BANK_LEFS)
 $(BANK_OUT)/% bank-check-defects: export LIB_FILES := $(call bank_cell_libs,$(BANK_LAYOUT_VT)) $(BANK_SRAM_LIBS)
 $(BANK_OUT)/% bank-check-defects: export SDC_FILE := $(BANK_SDC)
 $(BANK_OUT)/% bank-check-defects: export DONT_USE_CELLS := $(BANK_DONT_USE)
-BANK_LAYOUT_COMMON := flow/ctx_bank/load.tcl flow/ctx_bank/settings.tcl flow/common/strict_sdc.tcl $(BANK_SDC_ALL)
+BANK_LAYOUT_COMMON := flow/ctx_bank/load.tcl flow/ctx_bank/settings.tcl flow/common/spares.tcl flow/common/strict_sdc.tcl $(BANK_SDC_ALL)
 
 # Every stage loads the fast corner beside the slow one, so that hold is seen
 # and repaired where it binds. A stage's result then does not hang on the

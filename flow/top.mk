@@ -82,7 +82,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_ASAP7) LEF_FILES="$(TOP_LEFS)" \
 	LIB_FILES="$(call top_cell_libs,$(TOP_LAYOUT_VT)) $(TOP_BANK_LIB)" \
 	SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_OUT) \
 	LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_SETTINGS)
-TOP_LAYOUT_COMMON := $(LAYOUT_TOOL_SETTINGS) flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/strict_sdc.tcl \
+TOP_LAYOUT_COMMON := $(LAYOUT_TOOL_SETTINGS) flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/spares.tcl flow/common/strict_sdc.tcl \
 	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB)
 
 # Every stage loads the fast corner beside the slow one, so that hold is seen

@@ -42,6 +42,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE_CELLS)
 
+source flow/common/spares.tcl
+protect_spares
+
 # Supply pins are joined again before each stage writes, since the stages add cells.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

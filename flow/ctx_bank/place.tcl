@@ -14,6 +14,11 @@ if {![check_setup -verbose]} {
 
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 
+# Spare groups go in on the final global places, so that the registers they
+# serve stay where they were measured. Legalization makes room for them.
+place_spare_groups
+protect_spares
+
 global_connect
 write_def $::env(DEF_OUT)
 write_verilog $::env(NETLIST_OUT)

@@ -23,6 +23,32 @@ set place_density 0.60
 set scan_enable scan_en
 set scan_max_length 500
 
+# spare cells
+# A group holds the gates that a late fix most often needs, in the level's own
+# RVT, with a TIELO for its inputs. The spare flip-flop's clock pin is tied
+# low too, and a fix that uses it joins it to a leaf of the gate that drives
+# the registers it works with. The reaches and the count of groups are the
+# specification's (Spare cells and ECOs). The lattices are drawn
+# spare_allowance tighter, for the width of a group, its way to a free row
+# segment and the placement that follows.
+set spare_cells {
+    inv INVx2_ASAP7_75t_R 2
+    buf BUFx2_ASAP7_75t_R 1
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    xor2 XOR2x1_ASAP7_75t_R 1
+    dff DFFHQNx1_ASAP7_75t_R 1
+    hold HB1xp67_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_dense_units {u_walker u_lookup u_port}
+set spare_dense_reach 24
+set spare_base_reach 48
+set spare_allowance 6
+set spare_min_groups 39
+
 # clock tree
 # Clock wires are estimated with M5's resistance, which the router gives them,
 # rather than the platform's mean of 51 ohm/um.

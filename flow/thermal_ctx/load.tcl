@@ -47,6 +47,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE_CELLS)
 
+source flow/common/spares.tcl
+protect_spares
+
 # The platform leaves M8 and M9 without resistance, and the drop analysis
 # stops on that. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
