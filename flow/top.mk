@@ -141,15 +141,23 @@ $(TOP_OUT)/10_global_route.def: $(TOP_OUT)/9_repair_cts.def flow/thermal_ctx/glo
 # $(call top_db_stage,SCRIPT,INPUT_DATABASE)
 define top_db_stage
 	@mkdir -p $(TOP_LOGS)
-	set -o pipefail; $(TOP_LAYOUT_ENV) DB_IN=$(2) DEF_OUT=$@ NETLIST_OUT=$(@:.def=.v) \
+	set -o pipefail; $(TOP_LAYOUT_ENV) $(3) DB_IN=$(2) DEF_OUT=$@ NETLIST_OUT=$(@:.def=.v) \
 	$(LAYOUT) flow/thermal_ctx/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(1).log
 endef
 
 $(TOP_OUT)/11_detail_route.def: $(TOP_OUT)/10_global_route.def flow/thermal_ctx/detail_route.tcl $(TOP_TREE_COMMON)
 	$(call top_db_stage,detail_route,$(<:.def=.odb))
 
-$(TOP_OUT)/12_final.def: $(TOP_OUT)/11_detail_route.def flow/thermal_ctx/fill.tcl $(TOP_TREE_COMMON)
-	$(call top_db_stage,fill,$(<:.def=.odb))
+# setup repair on the extracted wires, as a list of threshold swaps that the
+# fill stage applies
+$(TOP_OUT)/11_setup_swaps.txt: $(TOP_OUT)/11_detail_route.def flow/thermal_ctx/setup_swaps.tcl $(TOP_TREE_COMMON)
+	@mkdir -p $(TOP_LOGS)
+	set -o pipefail; $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(top_fast_libs)" DB_IN=$(<:.def=.odb) SWAPS_OUT=$@.partial \
+	  $(LAYOUT) flow/thermal_ctx/setup_swaps.tcl 2>&1 | tee $(TOP_LOGS)/setup_swaps.log
+	mv $@.partial $@
+
+$(TOP_OUT)/12_final.def: $(TOP_OUT)/11_detail_route.def $(TOP_OUT)/11_setup_swaps.txt flow/thermal_ctx/fill.tcl $(TOP_TREE_COMMON)
+	$(call top_db_stage,fill,$(<:.def=.odb),SWAPS_IN=$(TOP_OUT)/11_setup_swaps.txt)
 
 TOP_FINAL := $(TOP_OUT)/12_final
 

@@ -34,6 +34,14 @@ foreach bank [[ord::get_db_block] getInsts] {
 }
 puts "scan output feedthroughs: $swapped cells to SLVT"
 
+# setup repair on extracted wires
+foreach line [split [string trim [read [open $::env(SWAPS_IN)]]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+puts "setup repair on extracted wires: [llength [split [string trim [read [open $::env(SWAPS_IN)]]] \n]] cells swapped"
+
 # Plain fillers only, since decaps placed after routing can break spacing to
 # the wires above them.
 filler_placement $fill_cells

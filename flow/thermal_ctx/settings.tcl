@@ -154,5 +154,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # global route
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
+# setup repair on the extracted wires of the routed top
+# Threshold swaps alone, aiming 10 ps past the limit. With the spares of
+# release 1.2 in place, an AXI read credit counter came out 15.4 ps late on
+# the extracted wires after meeting the repair's margin on the global routes.
+set routed_setup_margin 10
+
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,34 @@
+# thermal_ctx setup repair on the routed top's extracted wires, by threshold
+# swaps alone
+#
+# The global routes misread some paths, which extraction then shows late. A
+# swap to a faster flavour of the same cell keeps its footprint and pins, so
+# the routing stands. The swaps go out as a list that the fill stage applies,
+# because an extraction in that session would drop the router's patches.
+
+source flow/thermal_ctx/load.tcl
+source flow/thermal_ctx/timing.tcl
+
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc_with_tree
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The tree stays as built, so the repair leaves out its last steps.
+repair_timing -setup -sequence vt_swap -setup_margin $routed_setup_margin -skip_last_gasp
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set swaps [open $::env(SWAPS_OUT) w]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $before [$inst getName]] ne $master} {
+        puts $swaps [list [$inst getName] $master]
+    }
+}
+close $swaps
