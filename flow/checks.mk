@@ -42,10 +42,10 @@ $(CHECKS_CELL_MODELS): scripts/checks/cell_models.sh tests/models/ICGx1_ASAP7_75
 	@mkdir -p $(@D)
 	scripts/checks/cell_models.sh $@ $(call checks_cell_libs,TT)
 
-.PHONY: checks-force checks checks-flat checks-ir checks-slvt checks-power checks-clock-slew checks-scan checks-reset-x checks-selftest
+.PHONY: checks-force checks checks-flat checks-ir checks-slvt checks-power checks-clock-slew checks-scan checks-reset-x checks-spares checks-selftest
 
 checks:
-	@failed=""; for check in flat ir slvt power clock-slew scan reset-x; do \
+	@failed=""; for check in flat ir slvt power clock-slew scan reset-x spares; do \
 	  $(MAKE) --no-print-directory checks-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
@@ -171,6 +171,20 @@ checks-reset-x: $(CHECKS_SRAM_MODELS)
 	  $(CURDIR)/tests/reset_x/reset_x_tb.sv > $(CHECKS_RESET)/sim.log 2>&1
 	@sh scripts/checks/verdicts.sh reset_x 1 $(CHECKS_RESET)/sim.log
 
+# spare groups of each level's final layout: count by kind, whole groups, and
+# the two reaches of the specification
+CHECKS_SPARES ?= $(CHECKS_OUT)/spares
+CHECKS_SPARE_LEFS := $(foreach vt,R L SL,$(BANK_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECKS_SPARE_BANK_DEF ?= $(BANK_FINAL).def
+checks_spares = python3 scripts/checks/check_spares.py --level $(1) --def $(2) --settings flow/$(1)/settings.tcl \
+	--lef $(CHECKS_SPARE_LEFS) --table $(CHECKS_SPARES)/$(1).csv $(3)
+checks-spares:
+	@mkdir -p $(CHECKS_SPARES)
+	@status=0; \
+	$(call checks_spares,ctx_bank,$(CHECKS_SPARE_BANK_DEF)) || status=1; \
+	$(call checks_spares,thermal_ctx,$(CHECKS_TOP_DEF)) || status=1; \
+	exit $$status
+
 # Each check must fail on its bad input in tests/cases/checks.
 CHECKS_SELF := $(CHECKS_OUT)/selftest
 CHECKS_CASES := tests/cases/checks
@@ -209,6 +223,10 @@ checks-selftest: $(CHECKS_TOP_SPEF) $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS)
 	  $(call checks_expect,reset_x_$$case,reset_x) $(checks_submake) checks-reset-x \
 	    CHECKS_RESET=$(CHECKS_SELF)/reset_x_$$case CHECKS_RESET_RTL=$(CURDIR)/$(CHECKS_SELF)/reset_x_$$case || status=1; \
 	done; \
+	mkdir -p $(CHECKS_SELF)/spares; \
+	sed -f $(CHECKS_CASES)/spares_missing.sed $(BANK_FINAL).def > $(CHECKS_SELF)/spares/ctx_bank.def; \
+	$(call checks_expect,spares_missing,spares) $(checks_submake) checks-spares \
+	  CHECKS_SPARES=$(CHECKS_SELF)/spares CHECKS_SPARE_BANK_DEF=$(CHECKS_SELF)/spares/ctx_bank.def || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS checks-selftest: every check failed on its bad input"; \
 	else echo "FAIL checks-selftest: some check passed or stopped on its bad input"; fi; \
 	exit $$status

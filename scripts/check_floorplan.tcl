@@ -350,9 +350,13 @@ if {$stage ne "floorplan"} {
     }
 
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
             incr scan_flops
+        } elseif {[string match DFF* $master] && [string match spare_* [$inst getName]]} {
+            incr spare_flops
         }
     }
     set lengths {}
@@ -380,7 +384,7 @@ if {$stage ne "floorplan"} {
     }
     set longest [tcl::mathfunc::max 0 {*}$lengths]
     verdict scan_chains [expr {[llength $broken] == 0 && $chained == $scan_flops && $longest <= $chain_limit && $longest <= $scan_max_length}] \
-        "$chains chains of $lengths flops, $chained of $scan_flops scan flops chained, [expr {[llength $broken] ? "chains $broken broken" : "each ends at its scan_out"}], at most $chain_limit"
+        "$chains chains of $lengths flops, $chained of $scan_flops scan flops chained, [expr {[llength $broken] ? "chains $broken broken" : "each ends at its scan_out"}], at most $chain_limit, $spare_flops spare flops left out"
 }
 
 if {$failures} {

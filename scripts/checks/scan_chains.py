@@ -111,10 +111,15 @@ def trace(netlist, blocks):
     """Each chain from scan_in[i] to its scan_out: length in flops, inversions, and end."""
     loads = defaultdict(list)
     flops = {}
+    plain = []
     for master, name, pins in netlist.instances:
+        if re.match(r"DFF\w*x", master):
+            plain.append(name)
         if re.match(r"SDF[HL]x\d", master):
             flops[name] = pins["QN"][0]
             loads[pins["SI"][0]].append(("flop", name, None))
+        elif re.match(r"(BUF|HB|CKBUF|(CK)?INV)\w*x", master) and "Y" not in pins:
+            continue
         elif re.match(r"(BUF|HB|CKBUF)\w*x", master):
             loads[pins["A"][0]].append(("wire", pins["Y"][0], 0))
         elif re.match(r"(CK)?INV\w*x", master):
@@ -177,7 +182,7 @@ def trace(netlist, blocks):
                 parity ^= inversion ^ block_parity
                 length += block_length
     loose = sorted(set(flops) - used)
-    return chains, len(flops), loose
+    return chains, len(flops), loose, plain
 
 
 def main():
@@ -201,7 +206,9 @@ def main():
     netlist = Netlist(arguments.netlist, arguments.top)
     if not netlist.port_bits("scan_in"):
         fail(f"{arguments.top} has no scan_in port")
-    chains, flop_count, loose = trace(netlist, blocks)
+    chains, flop_count, loose, plain = trace(netlist, blocks)
+    spares = [name for name in plain if name.lstrip("\\").startswith("spare_")]
+    unscanned = sorted(set(plain) - set(spares))
     own = sum(chain["length"] for chain in chains)
     json.dump({"top": arguments.top, "netlist": arguments.netlist, "flops": flop_count, "chains": chains},
               open(arguments.out, "w"), indent=1)
@@ -219,10 +226,13 @@ def main():
         problems.append(f"{len(loose)} scan flops on no chain, such as {loose[0]}")
     if crossed:
         problems.append(f"chain {crossed[0]['start']} ends at scan_out[{crossed[0]['end']}]")
+    if unscanned:
+        problems.append(f"{len(unscanned)} flops without scan, such as {unscanned[0]}")
     verdict = "FAIL" if problems else "PASS"
     print(f"{verdict} scan_chains {arguments.top}: {len(chains)} chains, longest {longest['length']} flops "
           f"(chain {longest['start']}), shortest {shortest['length']}, {own} flops on chains, "
-          f"{flop_count} of them in this netlist (limit {LIMIT} a chain){': ' + '; '.join(problems) if problems else ''}")
+          f"{flop_count} of them in this netlist (limit {LIMIT} a chain), {len(spares)} spare flops left out"
+          f"{': ' + '; '.join(problems) if problems else ''}")
     return 0 if verdict == "PASS" else 1
 
 
