@@ -216,7 +216,7 @@ bank-early: $(BANK_OUT)/4_place.def
 
 # the whole sign-off run of the routed bank
 bank-signoff: $(BANK_OUT)/ctx_bank.gds
-	signoff run -j 8 signoff/ctx_bank.toml --out $(BANK_OUT)/signoff
+	signoff run -j 8 $(SIGNOFF_FLAGS) signoff/ctx_bank.toml --out $(BANK_OUT)/signoff
 
 .PHONY: bank-synth bank-floorplan bank-place bank-repair bank-check bank-check-defects bank-equiv bank-early bank-ci
 .PHONY: bank-cts bank-route bank-final bank-gds bank-report bank-views bank-signoff

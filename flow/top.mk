@@ -243,13 +243,13 @@ top-early-synth: $(TOP_OUT)/synth/thermal_ctx.v $(TOP_BANK_VIEW_FILES)
 # The sign-off configuration's bump sources sit on the M9 straps, so they are
 # written again from the grid whenever it changes.
 top-bumps: $(TOP_OUT)/2_pdn.def scripts/bump_sources.py
-	python3 scripts/bump_sources.py $< signoff/thermal_ctx.toml
+	python3 scripts/bump_sources.py $< signoff/thermal_ctx_common.toml
 	signoff validate signoff/thermal_ctx.toml
 
 # the whole sign-off of the top, after the bank's own run, which its levels
 # check reads
 top-signoff: $(TOP_OUT)/thermal_ctx.gds $(TOP_BANK_VIEW_FILES)
-	signoff run -j 8 signoff/thermal_ctx.toml --out $(TOP_OUT)/signoff
+	signoff run -j 8 $(SIGNOFF_FLAGS) signoff/thermal_ctx.toml --out $(TOP_OUT)/signoff
 
 .PHONY: top-cts top-route top-final top-gds top-routed-report top-signoff top-bumps
 .PHONY: top-bank-sync top-equiv top-early-synth top-views top-bank-views top-synth top-floorplan top-place top-repair top-report top-early top-ci

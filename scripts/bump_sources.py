@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the modelled bumps of the top into its sign-off configuration.
 
-    scripts/bump_sources.py build/top/2_pdn.def signoff/thermal_ctx.toml
+    scripts/bump_sources.py build/top/2_pdn.def signoff/thermal_ctx_common.toml
 
 The bumps stand on a checkerboard: each rail has a bump every 50 um in both
 directions, and the VSS bumps sit 25 um from the VDD bumps in x and y. The map
