@@ -15,6 +15,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/clock_report.mk
+include flow/eco.mk
 include tools/proofs.mk
 include flow/proofs.mk
 
@@ -32,7 +33,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: test lock-check function-top function-bank restamp
 test:
-	scripts/run_tests.sh lock-check function-top function-bank bank-ci top-ci fifo-proof
+	scripts/run_tests.sh lock-check function-top function-bank bank-ci top-ci fifo-proof eco-bench eco-cross
 
 lock-check:
 	signoff lock
@@ -44,11 +45,14 @@ function-bank:
 	signoff run signoff/ctx_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-bank
 
 # Every level from a clean checkout to GDS, each level's whole sign-off run,
-# both levels' hand-off views, the project's own checks across both levels,
-# then the hand-off package and the power figures. The bank's views come
-# before the top, which is built on them.
+# both levels' hand-off views, the metal-only ECO of release 1.2.1 on the
+# routed top with its own sign-off run, the project's own checks across both
+# levels, then the hand-off package and the power figures. The bank's views
+# come before the top, which is built on them. SIGNOFF_FLAGS=--release applies
+# the release bars to every sign-off run.
 signoff:
-	scripts/run_tests.sh bank-signoff bank-views top-signoff top-views checks handoff power-figures
+	scripts/run_tests.sh bank-signoff bank-views top-signoff top-views \
+	  eco-signoff eco-views eco-paths eco-spares checks handoff power-figures
 
 # After a fresh checkout beside a kept build folder: date unchanged sources by
 # their last commit, so that only stages whose inputs' content changed are redone
