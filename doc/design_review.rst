@@ -288,3 +288,103 @@ read by ``make clock-report`` and by sign-off. The release's final build
      - minor
      - Corrected in the plan. The routed entry net is 150 um.
      - ``runs/top_clock_1.1.rst``
+
+Spare cells and ECOs
+--------------------
+
+The plan for spare cells and the metal-only ECO of release 1.2.1 (the
+specification's Spare cells and ECOs section) was reviewed in the same way
+before the spares were built into either level, by a reviewer who had only the
+requirements and that plan. The reviewer timed small netlists against the
+kit's SS libraries. The runs named in the last column are those of release
+1.2 and 1.2.1 (``runs/release_1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan named no place for the EXOKAY fix, and two of three fail.
+       The bank keeps no register of RRESP bit 0, so a fix there needs a
+       spare flip-flop, its clock, eight copies and a new sign-off of the top.
+       After the top's ``fill_resp`` register the gates add about 98 ps to
+       the fill bus, which keeps about 32 ps of its budget.
+     - serious
+     - The fix goes in front of the top's ``fill_resp[1]`` register, on a
+       path from an AXI input that adds about 67 ps at SS and only gains
+       hold. The RTL patch changes the AXI unit at the same place.
+     - ``make eco-bench``, the ECO's sign-off run, ``make eco-paths``
+   * - E2
+     - The reach assumed an x2 function driver and left out the spare's own
+       delay. Behind an SDFHx1 one NAND2x1 spare adds 12 ps at 1 um and
+       86 ps at 24 um, twice the worst setup slack of either level.
+     - serious
+     - The specification gives the delay against distance and sets the reach
+       by the count (24 um in the bank, 30 um at the top). It states the
+       slack that a fix at full reach needs, and the ECO record gives the
+       share of endpoints that have it.
+     - ``make checks-spares``, ``runs/release_1.2.rst``
+   * - E3
+     - The dont_touch mark survives in the database and stops any connection
+       to a marked cell (ODB-0370, ODB-0369), so an ECO could not join a
+       spare.
+     - moderate
+     - The ECO clears the mark on the spares it uses and their tie net only.
+     - ``flow/thermal_ctx/eco.tcl`` in ``make signoff``
+   * - E4
+     - The checks table left out timing, structure and sign-off's
+       equivalence. A tied spare flip-flop is an unclocked register, 39 a
+       bank and 50 at the top. The idle cost of clocking spare flip-flops
+       held only for free-running leaves, and most registers are gated.
+     - moderate
+     - Rows for timing, structure and equivalence. The power text gives the
+       cost on free-running and gated leaves.
+     - sign-off runs of both levels (constrained, clocks, equiv, structure)
+   * - E5
+     - Joining a spare flip-flop to the nearest clock leaf can put it behind
+       another unit's gate, such as the read request register's, and it then
+       misses beats.
+     - moderate
+     - A spare flip-flop joins a leaf of the gate that drives the registers
+       it works with, and the ECO's sign-off checks its slew and, at a port
+       register, its arrival against the port window.
+     - none yet: release 1.2.1 uses no spare flip-flop
+   * - E6
+     - The bound of 2k + 2 touched nets is too low (one XOR2 touches five
+       nets, one AOI21 six), and no ceiling on rerouted nets was set.
+     - moderate
+     - The touched nets are counted from the spares' pins, the nets that
+       lose a sink, a joined clock leaf and the tie nets, and the ceiling is
+       twice that: 10 for release 1.2.1.
+     - the ECO's sign-off goals (``nets_rerouted``)
+   * - E7
+     - The cell counts behind the shares were not given. On the
+       specification's planned sizes the spares were 1.27% of the bank and
+       4.1% of the top, and the top was over 2% on any base once its tie
+       cells were counted.
+     - moderate
+     - The counts come from each level's final layout and say what they
+       include, tie cells too. The top's reach is 30 um, which keeps its
+       spares and ties within 2%.
+     - ``make checks-spares``, ``runs/release_1.2.rst``
+   * - E8
+     - An AOI21 and an inverter cannot make a multiplexer, and the NAND2
+       form needs three NAND2 gates where a group has two.
+     - minor
+     - A multiplexer takes four spares of a group: an inverter, both NAND2
+       gates and the OAI21 with its A inputs joined.
+     - none: no multiplexer is needed at release 1.2.1
+   * - E9
+     - The frozen check compares the ECO with a rebuild of release 1.2, so a
+       rebuild that differs from the released layout, after a tool change
+       for example, would go unseen.
+     - minor
+     - The release record keeps the md5 of each level's final DEF, and the
+       ECO's record compares its start with it.
+     - ``runs/release_1.2.rst``
+

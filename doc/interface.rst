@@ -119,14 +119,24 @@ Code   ``lk_rsp_status``    Meaning
 6, 7   (never sent)
 =====  ===================  ===========================================================
 
-========  ===============  ===================
-RRESP     Name             Taken as
-========  ===============  ===================
-0         OKAY             success
-1         EXOKAY           success
-2         SLVERR           error
-3         DECERR           error
-========  ===============  ===================
+=====  ==========  ===========  =============
+RRESP  Name        Release 1.2  Release 1.2.1
+=====  ==========  ===========  =============
+0      OKAY        success      success
+1      EXOKAY      success      error
+2      SLVERR      error        error
+3      DECERR      error        error
+=====  ==========  ===========  =============
+
+Release 1.2.1 takes EXOKAY as an error, like SLVERR and DECERR. The block
+issues only normal reads, and AXI4 allows EXOKAY only as the answer to an
+exclusive access, so such a beat comes from a faulty subordinate and its data
+cannot be trusted. The walk that gets it ends, every lookup of the walk's own
+key is answered BUS_ERROR, and nothing is cached from the beat. Lookups of
+other keys that waited on the walk replay as usual. After a failed primary
+read they miss and read the bucket again themselves. Release 1.2 takes EXOKAY
+as success and uses the beat like an OKAY one. In both releases a beat that a
+walk discards after an INVALIDATE_KEY is dropped whatever its RRESP.
 
 The read ID is ``{bank[2:0], walk[4:0]}``, where ``bank`` is the bank that
 issued the read and ``walk`` one of its ``WALKS`` walk entries (14). Walk
@@ -248,8 +258,9 @@ further on gets CHAIN_LIMIT. A link that points back into its own chain is
 followed like any other, so a bucket that links to itself is read
 ``1 + chain limit`` times and the lookup ends with CHAIN_LIMIT.
 
-If a read of the lookup's chain comes back with SLVERR or DECERR, the lookup
-is answered BUS_ERROR and the beat's data is ignored.
+If a read of the lookup's chain comes back with an error (see the RRESP
+table under Encodings), the lookup is answered BUS_ERROR and the beat's data
+is ignored.
 
 The block caches primary buckets and never overflow buckets. A lookup whose
 primary bucket is cached is answered without a read. The answer is the same as

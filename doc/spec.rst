@@ -905,6 +905,230 @@ SRAM models carry no power data, and every drop figure that rests on them is
 an estimate too.
 
 
+Spare cells and ECOs
+--------------------
+
+Both levels carry groups of spare cells, so that a late functional fix can be
+made in the metal layers alone, with the base layers of the released layout
+unchanged. Such a fix, an ECO, reconnects spares that already stand in the
+layout, reroutes only the nets it touches, and is signed off against the
+database that it starts from.
+
+Spare group
+~~~~~~~~~~~
+
+A group holds the gates that a late fix in this design most often needs: an
+inverted or repeated signal, a gated or combined condition, a compare bit, a
+pipeline stage or sticky bit, and hold delay on a new short path. The kit has
+no two-input multiplexer, so a fix builds one from four spares of a group: an
+inverter for the select, both NAND2 gates, and the OAI21 with its two A inputs
+joined, which is a third NAND2.
+
+=======  ======================  =====  ===========================================
+Kind     Cell                    Count  Serves
+=======  ======================  =====  ===========================================
+inv      INVx2_ASAP7_75t_R       2      inversion, repowering a long net
+buf      BUFx2_ASAP7_75t_R       1      repowering, a split fan-out
+nand2    NAND2x1_ASAP7_75t_R     2      gating, AND and OR with an inverter
+nor2     NOR2x1_ASAP7_75t_R      2      gating, OR and AND with an inverter
+aoi21    AOI21x1_ASAP7_75t_R     1      a select or a qualified set
+oai21    OAI21x1_ASAP7_75t_R     1      a select or a qualified clear
+xor2     XOR2x1_ASAP7_75t_R      1      a compare bit, XNOR with an inverter
+dff      DFFHQNx1_ASAP7_75t_R    1      a pipeline stage or a sticky bit
+hold     HB1xp67_ASAP7_75t_R     1      hold delay on a new short path
+tie      TIELOx1_ASAP7_75t_R     1      holds every input of the group low
+=======  ======================  =====  ===========================================
+
+All are RVT, the threshold flavour that synthesis maps to at both levels. The
+flow moves function cells to LVT or SLVT where they need the speed, but a
+spare's flavour is in its base layers and cannot change in an ECO. The
+x1 and x2 sizes are the smallest that the flow's cell list allows, apart from
+the hold cell, which the hold repair uses too. A group is 4.97 um of one row.
+
+How far a spare may be
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that puts a spare into a path adds the spare's own delay and two legs of
+wire: from the function driver to the spare, and from the spare back to the
+sinks. The registers here drive like x1 cells (an SDFHx1's QN is about
+7.3 kohm at SS), and an x1 spare drives about 6.5 kohm, so on the signal
+layers' 0.17 fF/um each leg costs about 1.1 ps per um before its slew grows.
+This is what one NAND2x1 spare costs at SS between a register and the gate it
+used to drive, with both legs L um long (OpenSTA with the kit's Liberty, the
+legs as lumped capacitance, no derate):
+
+========  ==========
+L (um)    Added (ps)
+========  ==========
+1         12
+12        51
+18        69
+24        86
+30        104
+========  ==========
+
+No reach serves the worst paths with spares alone, since a fix beside its
+group already adds 12 ps and the worst setup slack of either level is under
+50 ps. The reach is therefore set by the count instead. It is 24 um where a
+level's spares and tie cells stay within 2% of its function cells, and
+otherwise the shortest reach that keeps them there. The bank takes 24 um and
+the top 30 um (Place and count). A one-gate fix at the full reach needs about
+90 ps of setup slack at SS in the bank and 110 ps at the top, and the ECO
+record gives the share of each level's register endpoints that have it.
+
+Most late fixes land in the control logic of a few units: the walker, the
+lookup and the port in the bank, and the front end, the AXI unit and the merge
+along the spine at the top. Every register of those units lies within the
+level's reach (Manhattan, centre to centre) of a spare of each kind. Elsewhere
+the cells are mostly port buffers, feedthroughs and the clock tree's buffers,
+where a fix repowers or inverts a signal with the x2 spares (0.55 ps/um)
+behind a port buffer of x4 (0.28 ps/um). There every function cell lies within
+48 um of a spare of each kind, twice the bank's reach, at about the same wire
+cost per um of detour as the registers' 24 um.
+
+Place and count
+~~~~~~~~~~~~~~~
+
+The groups stand on two staggered lattices over the level's standard-cell
+rows. On a staggered lattice of radius R (rows R apart, points 2R apart in a
+row, alternate rows shifted by R) every point lies within R of a lattice
+point. A dense lattice keeps its points that have a register of the units above
+within R, and a base lattice then adds the points that cover a piece of row
+that no group covers yet. Both lattices are drawn 6 um tighter than their reach
+(18 and 42 um in the bank, 24 and 42 um at the top), for the width of a group,
+the way to the nearest free row segment and the moves of later stages. Each
+group goes into the free row segment nearest its point. A register that still
+lies more than the reach less 5 um from the middle of its nearest group gets a
+group beside it, so that the farthest cell of that group stays within reach
+once later stages have moved the register a little.
+
+The count follows from the reaches and the area of rows. These are the counts
+of release 1.2, from the spare check on each level's final layout:
+
+===========  ======  =====  ======  ====  ======  ==============  ================
+Level        Groups  Dense  Beside  Base  Spares  Function cells  Spares and ties
+===========  ======  =====  ======  ====  ======  ==============  ================
+ctx_bank     39      30     7       2     468     31,689          1.60%
+thermal_ctx  50      34     0       16    600     32,930          1.97%
+===========  ======  =====  ======  ====  ======  ==============  ================
+
+Dense, Beside and Base split the groups by the rule that placed them. Spares
+count the twelve gates and flip-flops of a group, and the share counts its tie
+cell too. Function cells are every placed standard cell of the level but the
+spares, the tap cells and the fillers. The top's spine is sized for its wires
+(Floorplan), and the front end, AXI unit and merge registers lie all along it,
+so a 24 um reach there would have cost 65 groups, 2.5% of the top's function
+cells. Every figure that the README gives for cells counts function cells
+only, and gives the spares apart.
+
+Tying and keeping
+~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flip-flop's D and clock pins included, is tied to
+the group's TIELO, and every output is left open, so a spare holds one state
+and draws leakage only. A spare flip-flop on the clock tree would add its clock
+pin to a leaf net for nothing. Each pin is 0.47 fF and draws about 0.7 uW at TT
+at 1 GHz while its clock runs (its Liberty internal power and its charge). On
+a free-running leaf that is paid at idle too, and on a gated leaf at full load,
+where 8,162 of the top's 8,512 registers sit. It would also add skew and slew
+on leaf nets that run close to their limit. A fix that uses a spare flip-flop
+joins its clock pin to a leaf net of the clock gate that drives the registers
+it works with, never merely the nearest leaf, and the ECO's sign-off checks
+that net's slew and, at a port register, the flip-flop's arrival against the
+port window.
+
+A spare is named ``spare_G_KIND_N`` (``spare_G_tie`` for the tie cell), and
+its tie net ``spare_G_low``, so that any query finds them by ``spare_*``. The
+groups go in at the placement stage, on the function cells' final global
+places, and are FIXED. Detailed placement then legalizes the function cells
+around them, and no later stage moves them. Each stage marks the spares and
+their tie nets dont_touch, because the mark does not survive a DEF. Repair,
+resizing and buffering then neither use nor remove a spare, and never buffer a
+tie net. The mark also stops any connection to a spare, so an ECO clears it
+on the spares it uses and on their tie net, and on nothing else.
+
+How the checks treat them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ==========================================================
+Check               Spares
+==================  ==========================================================
+equivalence         outside every cone, since their outputs are open, so the
+                    flow's and sign-off's comparisons need no entry
+timing              a spare flip-flop's clock pin is tied, so it is an
+                    unclocked register with no path to or from it; the flow
+                    runs its check for untimed paths before the spares go in,
+                    and sign-off's constrained and clocks checks take them
+                    without an entry
+structure           no net is driven by a spare, and each tie net drives only
+                    its group's inputs, so sign-off's structure check needs no
+                    entry
+scan                not scan flip-flops and not stitched; both chain checks
+                    trace the scan flip-flops and print how many spare
+                    flip-flops they leave out
+four-state reset    not in the RTL, so not in the run
+gate simulation     their outputs drive nothing, so their unknown state is
+                    never seen
+LVS, DRC            cells like any other
+power               leakage only, counted with the level's cells
+cell counts         given apart from the function cells
+spare check         count by kind, whole groups, FIXED, tied, none joined to
+                    the design, and the two reaches, on each level's final
+                    layout
+==================  ==========================================================
+
+ECO procedure
+~~~~~~~~~~~~~
+
+An ECO starts from a release's routed database as make rebuilds it from the
+release's commit, and it leaves the frozen design's RTL and scripts as they are.
+The change to the RTL and the bench is a patch in ``eco/``, which make applies
+to a copy in the build folder, and the patched bench must pass there. The
+release record gives the md5 of each level's final DEF, so that a rebuild that
+differs from the released layout is seen before an ECO starts from it.
+
+The ECO script finds the registers and nets of the change and the nearest free
+spares of each kind by query, clears the dont_touch mark on those spares and
+their tie net, connects them, routes the touched nets again (an incremental
+global route, then the detailed route), and writes the final database, GDS
+and views. No cell is added, removed, resized or moved, and setup and hold on
+every new path are met with spares alone. The ECO's sign-off configuration has
+the locked limits, a frozen table whose start is the release's final database
+and which keeps the ports, placement, base layers, clock tree, pins, pin order
+and outline, and its own targets: no cell added, removed, resized or moved,
+and a ceiling on rerouted nets.
+
+A fix touches the nets on the pins of the spares it uses (each input and the
+output), the nets that lose a sink to it, the clock leaf that a spare
+flip-flop joins, and the tie nets of its groups, each counted once. The router
+may also take up and lay again a neighbour of those nets to clear its own rule
+checks, so the ceiling is twice the touched nets.
+
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 takes EXOKAY as a read error (Thermal-CTX interface,
+Encodings). The banks read bit 1 of the registered response, ``fill_resp``, as
+their error flag, and the top's AXI unit registers RRESP once for all eight
+banks. The fix therefore
+goes in front of the top's ``fill_resp[1]`` register: its D input takes
+``m_axi_rresp[1]`` OR ``m_axi_rresp[0]`` through a NOR2 and an inverter of
+one spare group, and ``fill_resp[0]`` stays as it is, so EXOKAY reaches the
+banks as DECERR. The patched RTL says the same in the AXI unit.
+
+Two other places were worked through and rejected. In the bank the fix needs
+RRESP bit 0, which the bank's netlist does not keep, so it would take a spare
+flip-flop and a clock for it, the same ECO in all eight places, and a new
+sign-off of the top on the changed views. After the ``fill_resp`` register the
+two gates and their legs add about 98 ps to the fill bus, which keeps about
+32 ps of its budget (Bank port budget, version 2). In front of the register
+the path starts at an AXI input with 450 ps inside the block, the gates and
+their legs add about 67 ps at SS, and hold only gains.
+
+The fix touches five nets: the RRESP bit 1 net, which loses the register and
+gains the NOR2, the RRESP bit 0 net, which gains the NOR2, the NOR2's and the
+inverter's outputs, and the group's tie net. Its ceiling is 10 rerouted nets.
+
 Budgets
 -------
 
