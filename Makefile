@@ -51,8 +51,14 @@ function-bank:
 # come before the top, which is built on them. SIGNOFF_FLAGS=--release applies
 # the release bars to every sign-off run.
 signoff:
-	scripts/run_tests.sh bank-signoff bank-views top-signoff top-views \
-	  eco-signoff eco-views eco-paths eco-spares checks handoff power-figures
+	scripts/run_tests.sh bank-signoff bank-views top-and-eco-signoff top-views \
+	  eco-views eco-paths eco-spares checks handoff power-figures
+
+# The top's and the ECO's whole runs side by side, once both layouts are built
+.PHONY: top-and-eco-signoff
+top-and-eco-signoff:
+	$(MAKE) --no-print-directory top-gds eco-gds eco-synth
+	$(MAKE) --no-print-directory -j 2 top-signoff eco-signoff
 
 # After a fresh checkout beside a kept build folder: date unchanged sources by
 # their last commit, so that only stages whose inputs' content changed are redone

@@ -139,3 +139,24 @@ eco-spares: $(ECO_FINAL).def
 	  --table $(ECO_OUT)/spares/thermal_ctx.csv
 
 .PHONY: eco-spares
+
+# share of each level's register endpoints with the setup slack that a
+# one-gate fix at a spare's full reach needs (specification, Spare cells and
+# ECOs), on sign-off's parasitics at SS
+ECO_REACH_SLACK := 50 90 110
+$(ECO_OUT)/reports/reach_bank.rpt: $(BANK_FINAL).def scripts/endpoint_slack.tcl $(BANK_OUT)/signoff/parasitics/SS.spef
+	@mkdir -p $(@D)
+	set -o pipefail; PLATFORM_DIR=$(BANK_ASAP7) LEF_FILES="$(BANK_LEFS)" DONT_USE_CELLS="$(BANK_DONT_USE)" \
+	  LIB_FILES="$(call bank_cell_libs,$(BANK_LAYOUT_VT)) $(BANK_SRAM_LIBS)" SDC_FILE=$(BANK_SDC) \
+	  DB_IN=$(BANK_FINAL).odb DEF_IN= FAST_LIB_FILES= LEVEL=ctx_bank SLACK_LIMITS="$(ECO_REACH_SLACK)" \
+	  SPEF_IN=$(BANK_OUT)/signoff/parasitics/SS.spef \
+	  $(LAYOUT) scripts/endpoint_slack.tcl 2>&1 | tee $(ECO_OUT)/logs/reach_bank.log | grep -A4 ': .* timed register' > $@
+
+$(ECO_OUT)/reports/reach_top.rpt: $(TOP_FINAL).def scripts/endpoint_slack.tcl $(TOP_OUT)/signoff/parasitics/SS.spef
+	@mkdir -p $(@D)
+	set -o pipefail; $(TOP_LAYOUT_ENV) DB_IN=$(TOP_FINAL).odb FAST_LIB_FILES= LEVEL=thermal_ctx \
+	  SLACK_LIMITS="$(ECO_REACH_SLACK)" SPEF_IN=$(TOP_OUT)/signoff/parasitics/SS.spef \
+	  $(LAYOUT) scripts/endpoint_slack.tcl 2>&1 | tee $(ECO_OUT)/logs/reach_top.log | grep -A4 ': .* timed register' > $@
+
+.PHONY: eco-reach
+eco-reach: $(ECO_OUT)/reports/reach_bank.rpt $(ECO_OUT)/reports/reach_top.rpt
