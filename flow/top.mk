@@ -148,11 +148,13 @@ endef
 $(TOP_OUT)/11_detail_route.def: $(TOP_OUT)/10_global_route.def flow/thermal_ctx/detail_route.tcl $(TOP_TREE_COMMON)
 	$(call top_db_stage,detail_route,$(<:.def=.odb))
 
-# setup repair on the extracted wires, as a list of threshold swaps that the
-# fill stage applies
-$(TOP_OUT)/11_setup_swaps.txt: $(TOP_OUT)/11_detail_route.def flow/thermal_ctx/setup_swaps.tcl $(TOP_TREE_COMMON)
+# threshold swaps of the scan feedthroughs and of setup repair on the
+# extracted wires, as a list that the fill stage applies
+$(TOP_OUT)/11_setup_swaps.txt: $(TOP_OUT)/11_detail_route.def flow/thermal_ctx/setup_swaps.tcl flow/thermal_ctx/bank_ports.tcl $(TOP_TREE_COMMON)
 	@mkdir -p $(TOP_LOGS)
+	@mkdir -p $(TOP_OUT)/reports
 	set -o pipefail; $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(top_fast_libs)" DB_IN=$(<:.def=.odb) SWAPS_OUT=$@.partial \
+	  PORTS_OUT=$(TOP_OUT)/reports/bank_ports_swapped.rpt \
 	  $(LAYOUT) flow/thermal_ctx/setup_swaps.tcl 2>&1 | tee $(TOP_LOGS)/setup_swaps.log
 	mv $@.partial $@
 

@@ -7,7 +7,9 @@
 # ar_credit's 570 ps in a spine run). Every input interface of every bank gets
 # one maximum delay from the top's registers and input ports, which puts the
 # required time at the top's mean arrival plus the interface's budget, and the
-# bank outputs that run to the top's ports get a maximum too. A minimum for
+# bank outputs get a maximum to the top's ports and registers too (the
+# response to u_bank3 took 598.8 ps of its 590 ps with the spares of release
+# 1.2, unguarded). A minimum for
 # the hold side of the budget cost over 3,000 hold buffers, so the hold side
 # is left to the report.
 # The limits hold in the repair stages only, never in the constraints that
@@ -38,17 +40,21 @@ foreach {interface direction patterns} $::bank_port_interfaces {
     set budget [dict get $port_budget $interface]
     if {$direction eq "in"} {
         set limit [expr {[dict get $budget max] + $guard_mean - $guard_pin + $budget_guard_max}]
+        if {$interface in $budget_guard_long_inputs} {
+            set limit [expr {$limit - $budget_guard_out}]
+        }
         set_max_delay $limit -from [concat [all_registers -clock_pins] [all_inputs]] -to $pins
         puts [format "budget guard %s: %.1f ps at most" $interface $limit]
         continue
     }
 
-    # Outputs that run straight to the top's output ports (the scan chains)
-    # are held from the bank's clock pin, without latency. The limit adds the
-    # earliest time that the bank's view gives from its clock pin to any of
-    # these pins, so that it binds at every one of them, less
-    # budget_guard_out for the rise of these long wires from estimate to
-    # extraction.
+    # Outputs are held from the bank's clock pin, without latency. The limit
+    # adds the earliest time that the bank's view gives from its clock pin to
+    # any of these pins, so that it binds at every one of them. Towards the
+    # top's output ports (the scan chains) it takes off budget_guard_out for
+    # the rise of these long wires from estimate to extraction, and towards
+    # the top's registers budget_guard_max for the uncertainty, while the
+    # timer adds the register's setup time.
     set inside 1e9
     foreach pin $pins {
         set arrival [worst_arrival $pin]
@@ -60,6 +66,9 @@ foreach {interface direction patterns} $::bank_port_interfaces {
     set limit [expr {[dict get $budget max] + $inside - $budget_guard_out}]
     set_max_delay $limit -ignore_clock_latency -through $pins -to [all_outputs]
     puts [format "budget guard %s to output ports: %.1f ps at most from the bank's clock pin" $interface $limit]
+    set limit [expr {[dict get $budget max] + $inside - $budget_guard_max}]
+    set_max_delay $limit -ignore_clock_latency -through $pins -to [all_registers -data_pins]
+    puts [format "budget guard %s to registers: %.1f ps at most from the bank's clock pin" $interface $limit]
 }
 
 # Hold at the ports

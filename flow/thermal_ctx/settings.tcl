@@ -140,6 +140,11 @@ set budget_guard_max 30
 # The scan outputs' feedthroughs to the top's ports were 21 ps longer on the
 # extracted wires than the limit held them to on the global routes.
 set budget_guard_out 30
+# The scan inputs' feedthroughs from the top's ports run as far along the
+# spine, and with the spares of release 1.2 the one to u_bank1 came out 41 ps
+# longer on the extracted wires than on the global routes. Their limit keeps
+# the same allowance as the outputs'.
+set budget_guard_long_inputs {scan_in}
 
 # Repair behind the tree picks no SLVT cell. Setup repair under the port
 # budget's path limits took 2,300 more of them and left the top with 26% SLVT
