@@ -14,10 +14,12 @@ synth = "build/eco/synth/thermal_ctx.v"
 def = "build/eco/top/13_eco.def"
 gds = "build/eco/thermal_ctx.gds"
 
-# The start is release 1.2's final database as make rebuilds it from the
-# checkout. The ECO changes wires and vias alone.
+# The start is release 1.2's final layout as make rebuilds it from the
+# checkout, as its DEF, which sign-off's own layout tool reads (the database
+# of the flow's newer tool has a schema that it cannot). The ECO changes wires
+# and vias alone.
 [frozen]
-start = "build/top/12_final.odb"
+start = "build/top/12_final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 
 # Spares alone serve the change, so no cell is added, removed, resized or moved.
