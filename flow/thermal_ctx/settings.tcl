@@ -145,6 +145,12 @@ set budget_guard_out 30
 # longer on the extracted wires than on the global routes. Their limit keeps
 # the same allowance as the outputs'.
 set budget_guard_long_inputs {scan_in}
+# The flat view's reference for the top's input budgets came 27.1 ps after the
+# top's own at SS with the spares of release 1.2 (421.7 against 394.6 ps), and
+# the AXI output gate's enable from m_axi_arready then missed its setup check
+# by 9.6 ps there while it met it in the top's view. Held to 30 ps more for
+# every input path, the repair left that gate 4 ps short in the top's view.
+set input_setup_margin 30
 
 # Repair behind the tree picks no SLVT cell. Setup repair under the port
 # budget's path limits took 2,300 more of them and left the top with 26% SLVT
