@@ -52,7 +52,7 @@ function-bank:
 # the release bars to every sign-off run.
 signoff:
 	scripts/run_tests.sh bank-signoff bank-views top-and-eco-signoff top-views \
-	  eco-views eco-paths eco-spares checks handoff power-figures
+	  eco-views eco-paths eco-spares eco-reach checks handoff power-figures
 
 # The top's and the ECO's whole runs side by side, once both layouts are built
 .PHONY: top-and-eco-signoff

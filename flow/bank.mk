@@ -179,6 +179,11 @@ $(BANK_OUT)/ctx_bank_routed.png: $(BANK_FINAL).def flow/common/picture.tcl
 	DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 $(PICTURE) flow/common/picture.tcl
 	convert $@ -colors 8 -strip $(@:.png=_small.png)
 
+# the spare groups alone, for the run records
+$(BANK_OUT)/ctx_bank_spares.png: $(BANK_FINAL).def flow/common/spares_picture.tcl
+	LEF_FILES="$(BANK_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 $(PICTURE) flow/common/spares_picture.tcl
+	convert $@ -colors 8 -strip $(@:.png=_small.png)
+
 # floorplan and scan check
 # It runs on the floorplan with the scan flops in, for the starting use, and on
 # the placed design for the rest.
@@ -226,7 +231,7 @@ bank-place: $(BANK_OUT)/4_place.def $(BANK_OUT)/check_floorplan.ok
 bank-repair: $(BANK_OUT)/7_repair_timing.def $(BANK_OUT)/check_legal.ok $(BANK_OUT)/ctx_bank.png
 bank-cts: $(BANK_OUT)/9_repair_cts.def
 bank-route: $(BANK_OUT)/11_detail_route.def
-bank-final: $(BANK_FINAL).def $(BANK_OUT)/ctx_bank_routed.png
+bank-final: $(BANK_FINAL).def $(BANK_OUT)/ctx_bank_routed.png $(BANK_OUT)/ctx_bank_spares.png
 bank-gds: $(BANK_OUT)/ctx_bank.gds
 bank-report: $(BANK_OUT)/reports/func.rpt $(BANK_OUT)/reports/shift.rpt
 bank-views: $(BANK_VIEW_FILES)

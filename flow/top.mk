@@ -226,6 +226,10 @@ $(TOP_OUT)/thermal_ctx_routed.png: $(TOP_FINAL).def flow/thermal_ctx/picture.tcl
 	$(PICTURE) flow/thermal_ctx/picture.tcl
 	convert $@ -resize 50% -colors 8 -strip $(@:.png=_small.png)
 
+$(TOP_OUT)/thermal_ctx_spares.png: $(TOP_FINAL).def flow/common/spares_picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 $(PICTURE) flow/common/spares_picture.tcl
+	convert $@ -resize 50% -colors 8 -strip $(@:.png=_small.png)
+
 # equivalence of the placed netlist with the RTL, scan_en held low and the banks boxed
 $(TOP_OUT)/equiv.ok: $(TOP_OUT)/4_place.def $(TOP_RTL)
 	@mkdir -p $(TOP_LOGS)
@@ -265,7 +269,7 @@ top-views: $(TOP_VIEW_FILES)
 top-equiv: $(TOP_OUT)/equiv.ok
 top-cts: $(TOP_OUT)/9_repair_cts.def
 top-route: $(TOP_OUT)/11_detail_route.def
-top-final: $(TOP_FINAL).def $(TOP_OUT)/thermal_ctx_routed.png
+top-final: $(TOP_FINAL).def $(TOP_OUT)/thermal_ctx_routed.png $(TOP_OUT)/thermal_ctx_spares.png
 top-gds: $(TOP_OUT)/thermal_ctx.gds
 top-routed-report: $(TOP_OUT)/reports/routed.rpt
 top-ci: top-place top-equiv top-early
