@@ -7,7 +7,8 @@ import sys
 LIMIT_PCT = 25.0
 MACROS = {"ctx_bank", "fakeram_256x128", "fakeram7_256x32"}
 
-# Fill and tap cells carry no logic, so they are left out of the count.
+# Fill and tap cells carry no logic, and spares serve no function until an
+# ECO joins them, so both are left out of the count.
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w\[\]$.]*)\s*\(")
@@ -18,6 +19,7 @@ def count(path):
     flavours = {"R": 0, "L": 0, "SL": 0}
     physical = 0
     macros = 0
+    spares = 0
     try:
         stream = open(path)
     except OSError as error:
@@ -36,11 +38,13 @@ def count(path):
                 sys.exit(f"FAIL slvt_share: {path}:{number}: instance of unknown cell {master}")
             if PHYSICAL.match(cell.group(1)):
                 physical += 1
+            elif match.group(2).lstrip("\\").startswith("spare_"):
+                spares += 1
             else:
                 flavours[cell.group(2)] += 1
     if not sum(flavours.values()):
         sys.exit(f"FAIL slvt_share: no logic cell found in {path}")
-    return flavours, physical, macros
+    return flavours, physical, macros, spares
 
 
 def main():
@@ -48,13 +52,13 @@ def main():
         sys.exit("usage: slvt_share.py LEVEL NETLIST [LEVEL NETLIST ...]")
     levels = list(zip(sys.argv[1::2], sys.argv[2::2]))
 
-    print(f"{'level':10} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SLVT %':>7} {'fill+tap':>9} {'macros':>7}")
+    print(f"{'level':10} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SLVT %':>7} {'fill+tap':>9} {'spares':>7} {'macros':>7}")
     worst = None
     for level, path in levels:
-        flavours, physical, macros = count(path)
+        flavours, physical, macros, spares = count(path)
         cells = sum(flavours.values())
         share = 100.0 * flavours["SL"] / cells
-        print(f"{level:10} {flavours['R']:7} {flavours['L']:7} {flavours['SL']:7} {share:7.2f} {physical:9} {macros:7}")
+        print(f"{level:10} {flavours['R']:7} {flavours['L']:7} {flavours['SL']:7} {share:7.2f} {physical:9} {spares:7} {macros:7}")
         if worst is None or share > worst[1]:
             worst = (level, share)
 
