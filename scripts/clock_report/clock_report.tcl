@@ -212,8 +212,13 @@ switch $step {
         set total_um 0.0
         set trunk_nets 0
         set unrouted {}
+        set unloaded {}
         foreach item $clock_nets {
             lassign $item net parent
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                lappend unloaded [$net getName]
+                continue
+            }
             set wire [$net getWire]
             if {$wire eq "NULL"} {
                 lappend unrouted [$net getName]
@@ -226,6 +231,10 @@ switch $step {
                 set trunk_um [expr {$trunk_um + $length}]
                 incr trunk_nets
             }
+        }
+        # A tree buffer whose net reaches no sink is named, not measured.
+        if {[llength $unloaded]} {
+            puts "clock nets that reach no sink: $unloaded"
         }
         if {[llength $unrouted]} {
             error "clock nets without routed wires: [lrange $unrouted 0 9]"
@@ -288,6 +297,8 @@ switch $step {
             set master [[$inst getMaster] getName]
             if {[[$inst getMaster] isBlock]} {
                 set role bank
+            } elseif {[string match spare_* $name]} {
+                set role spare
             } elseif {[regexp {^FILLER} $master]} {
                 set role fill
             } elseif {[regexp {^DECAP} $master]} {

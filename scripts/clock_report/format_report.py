@@ -28,6 +28,7 @@ ROLES = [
     ("tie", "tie cells", "a ``TIEHI`` or ``TIELO`` master"),
 ]
 APART = [
+    ("spare", "spare cells and their ties", "``spare_*``"),
     ("tap", "taps and end caps", "a ``TAPCELL`` master"),
     ("fill", "fill", "a ``FILLER`` master"),
     ("decap", "decaps", "a ``DECAP`` master"),
