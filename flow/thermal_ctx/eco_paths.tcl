@@ -7,10 +7,10 @@ source flow/thermal_ctx/timing.tcl
 read_spef $::env(SPEF_IN)
 read_sdc_with_tree
 
-# spares that drive a net other than their group's tie net
+# spares whose outputs drive a net, the tie cells aside
 set joined {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_* [$inst getName]]} {
+    if {![string match spare_* [$inst getName]] || [string match spare_*_tie [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
