@@ -224,6 +224,29 @@ clock gating and not their reads and writes. The drop analysis uses the
 specification's 4 mW per 256x128 and 1.5 mW per 256x32 instead, 17.5 mW a
 bank and 140 mW for the block.
 
+Spare cells and release 1.2.1
+-----------------------------
+
+From release 1.2 both levels carry spare cells for metal-only fixes: 39
+groups in each bank and 50 in the top's spine, each of two INVx2, a BUFx2,
+two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1, a DFFHQNx1 and an
+HB1xp67, with a TIELO that holds every input low. Their outputs are open and
+their names begin with ``spare_``, so they appear in the routed netlists, the
+GDS and the LEF's obstructions like any other cell, draw leakage only, and
+time nothing. They are no scan flip-flops and sit on no chain.
+
+Release 1.2.1 changes one behaviour: an AXI read beat with RRESP = EXOKAY is
+taken as an error, like SLVERR and DECERR (Thermal-CTX interface,
+Encodings). Nothing changes at the ports, in the pins or outline, in the
+bank, or in the clock and reset. The fix joins a spare NOR2 and inverter of
+the top in front of the AXI unit's ``fill_resp[1]`` register, on the path from
+``m_axi_rresp`` that already runs through hold cells. The top's LEF of
+release 1.2.1 is the same as release 1.2's. Its Liberty views differ in the
+arcs of ``m_axi_rresp``, whose setup rises by up to 125 ps at SS and 55 ps at
+FF across the tables and whose hold eases as much, and by at most 3.4 ps in
+those of ``m_axi_araddr``, ``m_axi_rid`` and ``m_axi_rdata``. The views of
+release 1.2.1 come from ``make eco-views``.
+
 Not analysed
 ------------
 
