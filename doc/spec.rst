@@ -1009,7 +1009,7 @@ of release 1.2, from the spare check on each level's final layout:
 Level        Groups  Dense  Beside  Base  Spares  Function cells  Spares and ties
 ===========  ======  =====  ======  ====  ======  ==============  ================
 ctx_bank     39      30     7       2     468     31,689          1.60%
-thermal_ctx  50      34     0       16    600     32,930          1.97%
+thermal_ctx  50      34     0       16    600     33,159          1.96%
 ===========  ======  =====  ======  ====  ======  ==============  ================
 
 Dense, Beside and Base split the groups by the rule that placed them. Spares
