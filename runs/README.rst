@@ -33,6 +33,9 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``ctx_bank_clock_slew``  3e13255    sign-off     +46.4     0         +13.1     --         0      10,630
 ``thermal_ctx_route_7``  c2c24f2    sign-off     +31.8     0         +12.1     1,235      0      5,770
 ``thermal_ctx_route_8``  5fc5fe2    sign-off     +57.5     0         +5.5      1,324      0      5,457
+``ctx_bank_spares``      8a6c1e6    sign-off     +31.2     0         +13.9     1,079      0      10,757
+``thermal_ctx_spares``   8a6c1e6    sign-off     +25.9     0         +3.9      889        0      5,558
+``thermal_ctx_eco``      8a6c1e6    sign-off     +25.9     0         +3.9      --         0      5,558
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -69,7 +72,13 @@ its attempts, ``thermal_ctx_hold_power.rst`` the hold repair and the group
 delays behind the gates (run ``thermal_ctx_route_8``, picture
 ``thermal_ctx_route_8.png``), ``ctx_bank_clock_insertion.rst`` a shorter
 bank tree that did not land, and ``release_1.1.rst`` the release runs of
-release 1.1, the final build and the first.
+release 1.1, the final build and the first. ``release_1.2.rst`` holds the
+release runs of releases 1.2 and 1.2.1 (runs ``ctx_bank_spares`` and
+``thermal_ctx_spares``, both levels with spare cells, pictures
+``thermal_ctx_route_9.png``, ``ctx_bank_spares_1.2.png`` and
+``thermal_ctx_spares_1.2.png``), ``eco_1.2.1.rst`` the metal-only ECO of
+release 1.2.1 (run ``thermal_ctx_eco``), and ``top_clock_1.2.rst`` the top's
+clock report of release 1.2.
 The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
 DRC, except runs 4 and 5, whose DRC column is the markers of sign-off's own

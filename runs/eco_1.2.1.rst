@@ -150,6 +150,15 @@ still meets both reaches::
     in use: spare_29_nor2_0 (eco_resp_error_n, net27587, net27590)
     PASS spares: thermal_ctx, 50 groups within 48 um of every cell and 30 um of every register of u_front u_axi u_merge
 
+How many paths a fix at a spare's full reach could serve, on release 1.2's
+sign-off parasitics at SS (``make eco-reach``): a one-gate fix at the bank's
+24 um needs about 90 ps of setup slack, and at the top's 30 um about 110 ps::
+
+    ctx_bank: 12841 timed register inputs at SS, worst 31.8 ps
+      12744 of 12841 (99.2%) have at least 90 ps of setup slack
+    thermal_ctx: 22168 timed register inputs at SS, worst 39.6 ps
+      22017 of 22168 (99.3%) have at least 110 ps of setup slack
+
 The views of release 1.2.1 (``make eco-views``) keep release 1.2's LEF. The
 Liberty views differ in the arcs of ``m_axi_rresp`` (setup up to 125 ps more
 at SS across the tables, hold as much easier) and by at most 3.4 ps in those
