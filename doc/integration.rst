@@ -110,29 +110,28 @@ pin. ``rst_n`` is synchronous and active low, and must be held low for at
 least 16 cycles. The handshake outputs fall at the first edge that samples it
 low, and ``lk_req_ready`` rises within 8 cycles after it is sampled high.
 
-The clock insertion below was measured on the routed layouts of release 1.1
-(run b17 of ``runs/thermal_ctx_hold_power.rst`` on the bank of
-``runs/ctx_bank_clock_slew.rst``)
-with the hand-off SPEF, in one session for each corner, with the 5% derate
-early and late, by the sessions that write the hand-off SDC (``make
-handoff``, whose SDC files repeat these figures in their header). The mean
-counts only the level's own registers, so the top's leaves out the registers
-inside the banks. The reference register is the one the port delays count
-from, and its arrival is given early and late. Release 1.0's top had a mean
-of 408.6 ps at SS and 277.7 ps at FF from its west pin.
+The clock insertion below was measured on the routed layouts of release 1.2
+(the clean build of 8a6c1e6; release 1.2.1's ECO touches no clock net) with
+the hand-off SPEF, in one session for each corner, with the 5% derate early
+and late, by the sessions that write the hand-off SDC (``make handoff``, whose
+SDC files repeat these figures in their header). The mean counts only the
+level's own registers, so the top's leaves out the registers inside the
+banks. The reference register is the one the port delays count from, and its
+arrival is given early and late. Release 1.1's top had a mean of 357.9 ps at
+SS and 246.0 ps at FF, and release 1.0's 408.6 and 277.7 ps from its west pin.
 
 ===========  ======  ============  ======================================================  ===============
 Level        Corner  Mean arrival  Reference register (clock pin ``CLK``)                   Early / late
 ===========  ======  ============  ======================================================  ===============
-thermal_ctx  SS      357.9 ps      ``u_merge.g_bank[7].g_entry[7].stored[72]$_DFF_P_``      329.2 / 386.6
-thermal_ctx  FF      246.0 ps      ``u_merge.g_bank[7].g_entry[0].stored[26]$_DFF_P_``      227.7 / 264.4
-ctx_bank     SS      183.0 ps      ``u_walker.queue_btag_q[7][12]$_DFFE_PP_``               167.5 / 198.6
-ctx_bank     FF      116.3 ps      ``u_walker.queue_set_q[3][6]$_DFFE_PP_``                 106.9 / 125.7
+thermal_ctx  SS      363.9 ps      ``u_merge.g_bank[3].g_entry[4].stored[0]$_DFF_P_``       334.6 / 393.2
+thermal_ctx  FF      249.0 ps      ``u_front.g_queue[2].g_entry[1].stored[35]$_DFF_P_``     231.6 / 266.4
+ctx_bank     SS      189.2 ps      ``u_walker.tag_valid_q[1][4]$_DFF_P_``                   173.0 / 205.3
+ctx_bank     FF      119.5 ps      ``u_port.fill_data_q[47]$_DFF_P_``                       110.4 / 128.6
 ===========  ======  ============  ======================================================  ===============
 
 For example, at SS an ``lk_req_key`` bit launched by a register that sees the
 clock at the block's mean arrival has 400 ps to reach the pin, so it must be
-there about 758 ps after the clock edge reaches ``clk``.
+there about 764 ps after the clock edge reaches ``clk``.
 
 Constraints
 -----------
@@ -189,8 +188,9 @@ Power
 -----
 
 The figures are at the typical corner (TT, 0.7 V, 25 C) on the routed
-layouts of release 1.1 (run b17 of ``runs/thermal_ctx_hold_power.rst`` on
-the bank of ``runs/ctx_bank_clock_slew.rst``), from ``make power-figures``. The activity is the testbench's sustained workload
+layouts of release 1.2 (the clean build of 8a6c1e6), from ``make
+power-figures``. Release 1.2.1 changes two cells' connections at the top and
+was not measured apart. The activity is the testbench's sustained workload
 (``+test=workload``, seed 1) simulated on the routed netlists, with every pin
 annotated from its dump. Full load is the window from 13,918.5 to
 15,518.5 ns (1,600 cycles of hits with 25% misses, ``lk_req_valid`` held
@@ -202,21 +202,20 @@ Power (mW)             Standard cells        SRAMs (estimate)
 ---------------------  --------------------  ----------------------
 Part                   Idle      Full load   Idle        Full load
 =====================  ========  ==========  ==========  ==========
-one bank (mean of 8)   0.408     9.060       0.644       14.171
-top's own cells        3.552     7.254       --          --
-whole block            6.816     79.731      5.156       113.369
+one bank (mean of 8)   0.419     8.911       0.644       14.169
+top's own cells        3.626     7.378       --          --
+whole block            6.975     78.667      5.156       113.354
 =====================  ========  ==========  ==========  ==========
 
 The idle figure is the card's idle rating. In it every one of the 128 clock
-gates of the banks is closed, and 132 of the top's 135 (120 gates and their
+gates of the banks is closed, and 130 of the top's 133 (gates and their
 copies). The three that stay open are the output registers' gates of the
 response merge and of the AXI read port (with its copy), whose enable is 1
 whenever the output register is empty. The standard cells' idle power is
-8.5% of their full-load power, against the specification's 15%. Leakage is
-0.73 mW of the idle figure at TT and was not computed at SS. Release 1.0 drew
-7.784 mW at idle and 80.343 mW at full load, and its top's own cells 4.171 and
-7.674 mW. The first build of release 1.1 drew 7.339 and 80.271 mW, and its
-top's own cells 4.076 and 7.799 mW.
+8.9% of their full-load power, against the specification's 15%. Leakage is
+0.92 mW of the idle figure at TT, the spares' included, and was not computed
+at SS. Release 1.1 drew 6.816 mW at idle and 79.731 mW at full load, and its
+top's own cells 3.552 and 7.254 mW. Release 1.0 drew 7.784 and 80.343 mW.
 
 The SRAM figures are estimates. The SRAM views charge a flat energy on each
 clock edge whatever the enables do, so the SRAM columns follow the SRAMs'
