@@ -9,7 +9,8 @@ configuration with the release bars, then the views, the ECO's path report
 and spare check, the project's own checks, the hand-off package and the power
 figures. Every step passed, the record included. CI (``.ci/run`` in another
 fresh clone, with an empty ``HOME``) passed at 0872e9b, which differs from
-8a6c1e6 only in the ECO's path report script, which CI does not run.
+8a6c1e6 only in the ECO's path report script, which CI does not run, and
+again at dd21f5a, which first held this record.
 
 Release 1.2 adds spare cells to both levels (the specification's Spare cells
 and ECOs section), and release 1.2.1 takes EXOKAY as a read error by a
@@ -33,6 +34,7 @@ make signoff, hand-off                package built                             
 make signoff, power figures           built                                                   --
 make signoff, all                     11 passed, 0 failed                                     4,586 s
 CI at 0872e9b                         8 passed, 0 failed                                      1,159 s
+CI at dd21f5a                         8 passed, 0 failed                                      1,093 s
 DRC, seeds 21 and 22                  PASS, 3 of 3 items each                                 6,465 and 6,312 s
 ====================================  ======================================================  ======================
 
