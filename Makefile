@@ -15,7 +15,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/clock_report.mk
-include flow/eco.mk
+include flow/spares.mk
 include tools/proofs.mk
 include flow/proofs.mk
 
@@ -33,7 +33,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: test lock-check function-top function-bank restamp
 test:
-	scripts/run_tests.sh lock-check function-top function-bank bank-ci top-ci fifo-proof eco-bench eco-cross
+	scripts/run_tests.sh lock-check function-top function-bank bank-ci top-ci fifo-proof
 
 lock-check:
 	signoff lock
@@ -45,20 +45,13 @@ function-bank:
 	signoff run signoff/ctx_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-bank
 
 # Every level from a clean checkout to GDS, each level's whole sign-off run,
-# both levels' hand-off views, the metal-only ECO of release 1.2.1 on the
-# routed top with its own sign-off run, the project's own checks across both
-# levels, then the hand-off package and the power figures. The bank's views
-# come before the top, which is built on them. SIGNOFF_FLAGS=--release applies
-# the release bars to every sign-off run.
+# both levels' hand-off views, the spares' reach on sign-off's parasitics, the
+# project's own checks across both levels, then the hand-off package and the
+# power figures. The bank's views come before the top, which is built on them.
+# SIGNOFF_FLAGS=--release applies the release bars to every sign-off run.
 signoff:
-	scripts/run_tests.sh bank-signoff bank-views top-and-eco-signoff top-views \
-	  eco-views eco-paths eco-spares eco-reach checks handoff power-figures
-
-# The top's and the ECO's whole runs side by side, once both layouts are built
-.PHONY: top-and-eco-signoff
-top-and-eco-signoff:
-	$(MAKE) --no-print-directory top-gds eco-gds eco-synth
-	$(MAKE) --no-print-directory -j 2 top-signoff eco-signoff
+	scripts/run_tests.sh bank-signoff bank-views top-signoff top-views \
+	  spares-reach checks handoff power-figures
 
 # After a fresh checkout beside a kept build folder: date unchanged sources by
 # their last commit, so that only stages whose inputs' content changed are redone

@@ -135,8 +135,9 @@ package ctx_ref_pkg;
     return beat;
   endfunction
 
+  // EXOKAY is an error too, because every read is a normal one.
   function automatic bit resp_is_error(bit [1:0] resp);
-    return resp[1];
+    return resp != 2'd0;
   endfunction
 
   // configuration packets
