@@ -14,3 +14,9 @@ set repair_behind_tree_settings {set_opt_config -close_reachable 1}
 # Hold repair pads no end that meets its margin. Without this the repair on
 # the global routes took 1,700 buffers at ends that were already over it.
 set hold_repair_options {-hold_missed_only}
+
+# Layer range of a net, which the routers and repairs keep to; the spine's
+# planned buses use it (flow/thermal_ctx/spine_wires.tcl).
+proc keep_net_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
