@@ -82,7 +82,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_ASAP7) LEF_FILES="$(TOP_LEFS)" \
 	LIB_FILES="$(call top_cell_libs,$(TOP_LAYOUT_VT)) $(TOP_BANK_LIB)" \
 	SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_OUT) \
 	LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_SETTINGS)
-TOP_LAYOUT_COMMON := $(LAYOUT_TOOL_SETTINGS) flow/thermal_ctx/load.tcl flow/thermal_ctx/settings.tcl flow/common/spares.tcl flow/common/strict_sdc.tcl \
+TOP_LAYOUT_COMMON := $(LAYOUT_TOOL_SETTINGS) flow/thermal_ctx/load.tcl flow/thermal_ctx/spine_wires.tcl flow/thermal_ctx/settings.tcl flow/common/spares.tcl flow/common/strict_sdc.tcl \
 	$(TOP_SDC_ALL) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB)
 
 # Every stage loads the fast corner beside the slow one, so that hold is seen
@@ -230,6 +230,11 @@ $(TOP_OUT)/thermal_ctx_spares.png: $(TOP_FINAL).def flow/common/spares_picture.t
 	LEF_FILES="$(TOP_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 $(PICTURE) flow/common/spares_picture.tcl
 	convert $@ -resize 50% -colors 8 -strip $(@:.png=_small.png)
 
+$(TOP_OUT)/thermal_ctx_spine.png: $(TOP_FINAL).def flow/common/spares_picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 CELL_PATTERN='spine_*' \
+	$(PICTURE) flow/common/spares_picture.tcl
+	convert $@ -resize 50% -colors 8 -strip $(@:.png=_small.png)
+
 # equivalence of the placed netlist with the RTL, scan_en held low and the banks boxed
 $(TOP_OUT)/equiv.ok: $(TOP_OUT)/4_place.def $(TOP_RTL)
 	@mkdir -p $(TOP_LOGS)
@@ -269,7 +274,8 @@ top-views: $(TOP_VIEW_FILES)
 top-equiv: $(TOP_OUT)/equiv.ok
 top-cts: $(TOP_OUT)/9_repair_cts.def
 top-route: $(TOP_OUT)/11_detail_route.def
-top-final: $(TOP_FINAL).def $(TOP_OUT)/thermal_ctx_routed.png $(TOP_OUT)/thermal_ctx_spares.png
+top-final: $(TOP_FINAL).def $(TOP_OUT)/thermal_ctx_routed.png $(TOP_OUT)/thermal_ctx_spares.png \
+	$(TOP_OUT)/thermal_ctx_spine.png
 top-gds: $(TOP_OUT)/thermal_ctx.gds
 top-routed-report: $(TOP_OUT)/reports/routed.rpt
 top-ci: top-place top-equiv top-early

@@ -287,6 +287,20 @@ foreach iterm $gate_pins {
     set output [[$iterm getInst] findITerm GCLK]
     lappend leaf_nets [$output getNet]
 }
+
+# A tap that no sink is nearest to goes again, with its net.
+set used_taps {}
+foreach net $tap_nets {
+    if {[llength [$net getITerms]] > 1} {
+        lappend used_taps $net
+        continue
+    }
+    set tap [[$net getFirstOutput] getInst]
+    puts [format "%s: no sink is nearest to it, removed" [$tap getName]]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+}
+set tap_nets $used_taps
 foreach net $tap_nets {
     puts [format "%s: %d sinks" [$net getName] [llength [$net getITerms]]]
 }

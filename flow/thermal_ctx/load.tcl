@@ -63,3 +63,6 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $layer_reserve
 }
+
+source flow/thermal_ctx/spine_wires.tcl
+protect_spine_wires

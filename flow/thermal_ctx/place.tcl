@@ -11,6 +11,11 @@ if {![check_setup -verbose]} {
     error "check_setup: the constraints leave paths untimed"
 }
 
+# The spine's long wires get their planned repeaters on the first places of
+# their sources, before timing-driven placement repairs the rest.
+plan_spine_wires
+protect_spine_wires
+
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 
 # Spare groups go in on the final global places, so that the registers they

@@ -33,7 +33,12 @@ set east_scan_band 12.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_reserve 0.25
-set place_density 0.60
+
+# The spine's rows are about a tenth full. At a target density of 0.60 the
+# placer packed the merge FIFOs and their neighbours into blocks of that
+# density across the spine's whole height, and the global route overflowed
+# where the fill and response buses cross them (x 275 to 350 um).
+set place_density 0.35
 
 # scan
 set scan_enable scan_en
@@ -119,14 +124,14 @@ set trunk_rule {-spacing {M4:M7 *2}}
 
 # repair after the tree
 set setup_margin 10
-# Hold is repaired to 8 ps, and to 15 ps on the paths from and to the top's
-# ports (budget_guard.tcl). With 10 ps everywhere, the routed top kept 6.8 ps
-# on its register-to-register paths, but a scan input into the skid entry
-# lost 10.1 ps from the global routes to the extracted wires and missed hold
-# by 0.1 ps in flat timing at FF. With 15 ps everywhere, 3,061 scan paths
-# that met hold took a buffer for the margin alone (release 1.1).
-set hold_margin 8
-set hold_port_margin 15
+# Hold is repaired to 12 ps, and to 20 ps on the paths from and to the top's
+# ports (budget_guard.tcl), where an AXI input into a late fill register lost
+# 13.5 ps from the global routes to the extracted wires. With 15 ps everywhere, 3,061 scan paths that met
+# hold took a buffer for the margin alone (release 1.1). With 8 ps the routed
+# top kept 3.9 ps (release 1.2 and the first runs of 1.3), on scan paths
+# between two gated groups of the response merge.
+set hold_margin 12
+set hold_port_margin 20
 # options of the layout tool's own for the repair behind the tree, which its
 # settings file fills in
 set hold_repair_options {}
@@ -173,3 +178,73 @@ set routed_setup_margin 10
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# spine wires
+# Bus classes by the bank pin's name, or by the registers of several banks'
+# units that a net loads, each with its repeater and layers. Stations stand
+# spine_stage apart along the spine, counted from the die's middle.
+set spine_classes {
+    request {req_valid req_op req_key* req_tag* req_set* req_btag*}
+    request_credit {req_credit}
+    response {rsp_valid rsp_tag* rsp_status* rsp_frame* rsp_flags*}
+    response_credit {rsp_credit}
+    read {ar_valid ar_walk* ar_addr*}
+    read_credit {ar_credit}
+    fill {fill_data* fill_resp* fill_walk* fill_valid}
+    config {cfg_base* cfg_chain_limit* cfg_clear}
+    reset {rst_n}
+    scan {scan_in* scan_out*}
+}
+set spine_register_classes {
+    request {^u_front\.g_queue\\?\[(\d+)\\?\]}
+}
+set spine_stage 150
+set spine_end_keep 10
+# A station within 20 um past a sink drives it. Column 2's fill pins stand
+# 1.3 um east of the station at 515.7 um, and hung on the station before,
+# 150 um away, their heavy pins at the far end of its wire took 215 ps.
+set spine_tap_reach 20
+
+# A bank output drives about 60 um of wire within the slew limit, so a
+# longer line starts with a repeater beside the pin. Such repeaters gather in
+# stations 5 um wide along the bank's edge.
+set spine_source_reach 60
+set spine_source_bin 5
+
+# The buses of both rows (fill, configuration and the lookup requests to the
+# queues) share M4 and M6, the scan feedthroughs keep to M6, and the other
+# buses of one bank row share M2 and M4.
+# Both reach their pins on M3, M5 and M7, since a column's 1,040 fill pins
+# stand within 32 um. Each class's demand so fits its layers' tracks at the
+# busiest cut.
+# Repeaters are LVT, and the scan feedthroughs SLVT, because their ports leave
+# them the least time.
+set spine_repeater_cells {}
+set spine_layers {}
+foreach {class patterns} $spine_classes {
+    dict set spine_repeater_cells $class BUFx6f_ASAP7_75t_L
+    dict set spine_layers $class M2-M5
+}
+foreach class {fill config request} {
+    dict set spine_layers $class M3-M7
+}
+dict set spine_layers scan M5-M7
+# The fill bus is one trunk through the shared stations, and each column's
+# facing pair of fill pins hangs on the station nearest it. A station at each
+# column's fill pins (every 184.32 um) stalled detailed routing in the pin
+# field with its repeaters in a strip, and overflowed the global route by 866
+# tracks with each repeater at its own pins' x.
+# The buses with 75 ps or more left of their budget take BUFx4f. A repeater
+# that drives 8 fF or more of bank pins takes a BUFx12f: with two fill pins
+# of 24 fF each a BUFx6f station took 185 ps.
+set spine_heavy_load 8.0
+set spine_heavy_cell BUFx12f
+foreach class {request request_credit response response_credit read read_credit config reset} {
+    dict set spine_repeater_cells $class BUFx4f_ASAP7_75t_L
+}
+dict set spine_repeater_cells scan BUFx6f_ASAP7_75t_SL
+# The scan feedthroughs took 266 ps over 540 um to u_bank1 even with
+# BUFx12f, with 0.24 fF/um on their wires, most of it coupling to their
+# neighbours, so they keep double spacing.
+set spine_spaced_classes {scan}
+set spine_spacing_rule {-spacing {M3:M7 *2}}

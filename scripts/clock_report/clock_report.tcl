@@ -285,8 +285,9 @@ switch $step {
 
         # cells by role
         # Tree cells are those of the walk above. Other names tell who made a
-        # cell: hold repair (hold), setup repair (rebuffer, remap), electrical
-        # repair (load_slew) and port buffering (input, output, port_buffer).
+        # cell: the spine's planned repeaters (spine), hold repair (hold),
+        # setup repair (rebuffer, remap), electrical repair (load_slew) and
+        # port buffering (input, output, port_buffer).
         # Taps, end caps, fill and decaps are recognised by master.
         set behind_tree [stage_instances $::env(REPAIR_CTS_DEF)]
         set on_routes [stage_instances $::env(GLOBAL_ROUTE_DEF)]
@@ -324,6 +325,8 @@ switch $step {
                     error "hold buffer $name is in neither stage DEF"
                 }
                 dict set hold_stage $name $role
+            } elseif {[regexp {^spine_[a-z_]+_(-?\d+|src)_\d+$} $name]} {
+                set role planned_repeater
             } elseif {[regexp {^rebuffer\d+$} $name]} {
                 set role "setup_[expr {[is_inverter $master] ? {inverter} : {buffer}}]"
             } elseif {[regexp {^remap\d+$} $name]} {

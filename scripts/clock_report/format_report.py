@@ -21,6 +21,7 @@ ROLES = [
     ("clock_gate", "clock gates", "an ``ICG`` master"),
     ("hold_behind_tree", "hold buffers behind the tree", "``hold*`` present in ``9_repair_cts.def``"),
     ("hold_global_route", "hold buffers on global routes", "``hold*`` first present in ``10_global_route.def``"),
+    ("planned_repeater", "planned repeaters of the spine", "``spine_*``"),
     ("setup_buffer", "setup repair buffers", "``rebuffer*`` buffers"),
     ("setup_inverter", "setup repair inverters", "``rebuffer*`` inverters"),
     ("electrical_buffer", "electrical repair buffers", "``load_slew*``"),
