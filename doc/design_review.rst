@@ -388,3 +388,119 @@ kit's SS libraries. The runs named in the last column are those of release
        ECO's record compares its start with it.
      - ``runs/release_1.2.rst``
 
+
+Spine wires
+-----------
+
+The plan for the spine's long wires (the specification's Spine wires
+section) was reviewed once, by a reviewer who had only the requirements and
+the plan as it stood after the first placements, while the first routed runs
+were made. The reviewer checked the plan's figures with
+an Elmore model of the kit's setRC wires and SS tables, which lands within
+about 15% of the plan's own stage table. The runs named in the last column
+are those of ``runs/spine_1.3.rst`` and ``runs/release_1.3.rst``. A row
+whose fix is not built says so, and the item is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The buses of one bank row may route on M2, where a 150 um BUFx6f
+       stage reaches about 238 ps of slew and the response of ``u_bank3``
+       (604.8 ps on the estimate against 590) would come to about 720 ps.
+     - serious
+     - Open in part. One horizontal layer per class overflowed M6 by
+       1,790 tracks, so the ranges stay. On the routed, extracted top the
+       responses take 530 ps at worst. A report of each class's wire by
+       layer is not written.
+     - the routed bank-port report
+   * - W2
+     - A line that starts at a top register gets no source repeater, and
+       its first net is kept from repair when it drives nothing else: a
+       credit or reset register then drives up to 350 um of wire alone.
+     - serious
+     - The first net of every line, from its source to the first repeater,
+       is left to repair, which sizes the source or buffers the net. Bank
+       outputs and input ports keep a repeater beside them.
+     - sign-off's electrical check (slew) on the routed top
+   * - W3
+     - The plan's 110 ps slew rests on M6; its own table gives 142 ps on M4,
+       and skipping stations near the ends allowed stages up to 250 um.
+     - moderate
+     - Both ends keep 10 um (``spine_end_keep``), so a stage between
+       repeaters is at most 150 um, and a sink hangs on a station up to
+       20 um past it rather than on the one 150 um before it. The plan
+       gives the slew by layer and cell. A repeater that drives 8 fF or
+       more of bank pins is a BUFx12f.
+     - sign-off's electrical check on the routed top
+   * - W4
+     - With every net of a line dont_touch, hold repair has no place on the
+       fill lines to the near column, the scan lines and the credits, and a
+       miss could only be mended inside the bank.
+     - moderate
+     - A line's first net is left to repair, which may pad it. A miss on a
+       repeater's own net has no place and would need a hold margin in
+       the repair ahead of it; none was seen.
+     - sign-off's hold check at FF
+   * - W5
+     - The layer keep is a command of the layout tool's own, not OpenROAD's,
+       and nothing checks where the wires end up.
+     - moderate
+     - The call moved into the layout tool's settings under a name of the
+       flow's (``keep_net_layers``). The check of wire by layer is open,
+       as in W1.
+     - --
+   * - W6
+     - One budget serves eight bank places whose last wires differ, and the
+       plan gives no input slew or output load at the bank pins.
+     - minor
+     - The bank's views carry the pin loads, and the top's bank-port report
+       times every place. Unchanged.
+     - routed bank-port report, all eight places
+   * - W7
+     - Long wires inside the units are outside the classes: the merge FIFOs
+       to the response register (about 330 um), the AXI slots to the
+       read-address register (about 320 um) and the queue-full status back
+       to the steering stage (about 600 um).
+     - serious
+     - Open. They stay with the layout's repair, which is why the plan
+       counts the repair cells outside the classes.
+     - --
+   * - W8
+     - Counts did not add up: the busiest cut's total, M4 counted in both
+       track groups, the scan figures, the credits and the reset.
+     - minor
+     - The tables were redone from the placed layout's own counts, and the
+       busiest cut counts the lookup requests.
+     - the specification's Spine wires section
+   * - W9
+     - The repair ceiling rested on 2,405 cells outside the classes, while
+       the plan's text gave 8,869 of 12,982 on the buses; and the plan said
+       nothing of a miss.
+     - moderate
+     - 8,869 was the inverters alone: the classes held 10,577 cells
+       (1,708 buffers and 8,869 inverters) and the rest 2,405 (1,065 and
+       1,340). The ceiling is the plan's 4,754 repeaters and 2,405 repair
+       cells, plus 10%. A miss is listed as an open target.
+     - the release's clock report (cells by role)
+   * - W10
+     - The scan feedthroughs are timed at 1 GHz, and given SLVT and the
+       upper layers, though they carry data only in shift at 100 MHz.
+     - minor
+     - Kept: the specification times the scan ports in functional mode so
+       that neither level needs an exception (Bank port budget, version 2).
+       Hold in shift mode is sign-off's shift-mode hold check.
+     - sign-off, both modes
+   * - W11
+     - The centre station stands where the clock trunk's centre and middle
+       buffers need sites.
+     - minor
+     - The trunk's cells are placed after the stations and legalized round
+       them. The routed clock report gives the trunk's insertion and slew.
+     - clock report of the routed run

@@ -119,16 +119,17 @@ Code   ``lk_rsp_status``    Meaning
 6, 7   (never sent)
 =====  ===================  ===========================================================
 
-=====  ==========  ===========  =============
-RRESP  Name        Release 1.2  Release 1.2.1
-=====  ==========  ===========  =============
+=====  ==========  ===========  ===========================
+RRESP  Name        Release 1.2  Release 1.2.1 and later
+=====  ==========  ===========  ===========================
 0      OKAY        success      success
 1      EXOKAY      success      error
 2      SLVERR      error        error
 3      DECERR      error        error
-=====  ==========  ===========  =============
+=====  ==========  ===========  ===========================
 
-Release 1.2.1 takes EXOKAY as an error, like SLVERR and DECERR. The block
+Release 1.2.1 takes EXOKAY as an error, like SLVERR and DECERR, and so do
+the releases after it, whose RTL holds the change. The block
 issues only normal reads, and AXI4 allows EXOKAY only as the answer to an
 exclusive access, so such a beat comes from a faulty subordinate and its data
 cannot be trusted. The walk that gets it ends, every lookup of the walk's own

@@ -905,6 +905,211 @@ SRAM models carry no power data, and every drop figure that rests on them is
 an estimate too.
 
 
+Spine wires
+-----------
+
+Every bus between the top's units and the banks runs along the spine. Up to
+release 1.2 the layout's setup repair buffered these wires one net at a
+time: 12,982 buffers and inverters at the top, 10,577 of them on the
+spine's buses and 6,819 on the fill bus alone, with 889 tracks of
+global-route overflow over the router's reserve. From release 1.3 the
+spine's long wires are planned by bus class. Each class has its layers and
+its repeater, the repeaters stand in stations at fixed places along the
+spine, and the layout's repair sees only the nets that the plan leaves to it.
+``flow/thermal_ctx/spine_wires.tcl`` builds the plan in the placement stage.
+
+Cross-section
+~~~~~~~~~~~~~
+
+The spine is 65.07 um high (241 row pitches, 233 of them with rows) between
+the lower banks' north edges at y = 118.80 um and the upper banks' south edges
+at y = 183.87 um. The banks block M1 to M6, so every wire along the spine runs
+on M2, M4 or M6 inside it. The table gives the tracks that remain for signals
+once the spine's grid, the clock trunk and the rows' rails have taken theirs,
+read from the floorplan and power grid.
+
+=====  ==========  =====  ======================================  ===================
+Layer  Direction   Pitch  Taken                                   Left for signals
+=====  ==========  =====  ======================================  ===================
+M2     horizontal  36 nm  234 tracks by the row rails             1,452 of 1,686
+M3     vertical    36 nm  1.85 /um by the rails' via stacks       25.9 /um of length
+M4     horizontal  48 nm  439 tracks cut every 4.32 um by the     917 of 1,356
+                          grid's M2-to-M5 via stacks
+M5     vertical    48 nm  1.85 /um by the grid's straps           19.0 /um of length
+M6     horizontal  64 nm  23 tracks under the M8 straps' stacks,  978 of 1,016
+                          up to 15 for the clock trunk
+M7     vertical    64 nm  0.70 /um by the grid's stacks           14.9 /um of length
+=====  ==========  =====  ======================================  ===================
+
+Over a bank only M7 is free, 15.6 tracks per um of the bank's width, of which
+the M6-to-M9 via stacks of the bank's supply cut 3.5 every 4.32 um. M7 there
+carries the clock's entry and the legs to the bank pins, and no bus runs
+across a bank. The global router keeps 30% of M2, 25% of M4 and 15% of M6 in
+reserve, so a cut of the spine offers about 1,016, 688 and 831 horizontal
+tracks on the three layers, 2,535 in all.
+
+Bank pins stand on the spine's edges, on M5 (lookup requests, read requests,
+configuration and half the fill bus) and M3 (responses, credits, scan and the
+other half of the fill bus). A column's 1,040 fill pins, 520 on each of its
+two banks, stand within 32 um of each other, so the fill bus needs M3, M5
+and M7 together to turn into them.
+
+Bus classes
+~~~~~~~~~~~
+
+A class is found by the bank pins that its nets reach, or, for the lookup
+requests, by the queue registers that they load. Each bank's request queue
+in ``ctx_front`` stands beside its bank, so the lookup's long way runs from
+the front end's hash stage to the eight queues, and from a queue to its bank
+pins is a short hop.
+
+==================  ======  =======================  =========================  =============  =====
+Class               Bits    Source                   Sinks                      Longest (um)   Layers
+==================  ======  =======================  =========================  =============  =====
+lookup request      62      hash stage, west end     eight queues, by the       about 600      M3-M7
+                                                     banks
+request credit      1 x 8   bank pin                 front end                  180            M2-M5
+response            74 x 8  bank pin                 merge FIFOs, x 83 to 348   389 (u_bank3)  M2-M5
+response credit     1 x 8   merge                    bank pin                   329            M2-M5
+fill                520     AXI fill register, east  all eight banks            605 (u_bank0)  M3-M7
+read request        48 x 8  bank pin                 AXI slots, x 410 to 641    353 (u_bank0)  M2-M5
+read credit         1 x 8   AXI unit                 bank pin                   353            M2-M5
+configuration       46      front end, x 200 to 224  all eight banks            495 (u_bank7)  M3-M7
+reset               1 x 8   reset pipeline           bank pin                   168            M2-M5
+scan in, scan out   14 x 8  top port, west or east   bank pin, or the reverse   542 (u_bank1)  M5-M7
+==================  ======  =======================  =========================  =============  =====
+
+The busiest cut for the classes lies between the second and third bank
+columns. About 1,180 class wires cross it: the fill bus (532 wires with walk,
+response and valids), the read-request buses of two columns (192), the
+responses of four banks (295), the configuration bus (46), the lookup
+requests (62) and 55 scan wires, with about 430 nets of the top's other logic
+beside them. The buses of both bank rows (fill, configuration and lookup
+requests, about 640 wires) are given M4 and M6, 1,519 tracks with the
+reserve taken off. The other buses of one row (responses, read requests,
+credits and reset, about 490 wires) are given M2 and M4, which they share
+with the other logic. The scan feedthroughs keep to M6, at double spacing.
+Every range includes the vertical layers that reach the pins. A single
+horizontal layer per class left M6 short by 1,790 tracks at the first global
+route, so the ranges stay ranges.
+
+Repeater and stations
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage length follows from the kit's wire values and the cells' SS
+tables, iterated to a steady slew along a line. The placement estimate takes
+M4 at 20.3 ohm/um and 0.189 fF/um and M6 at 11.9 ohm/um and 0.176 fF/um. The
+release 1.2 top's extracted wires give M4 18.2 ohm/um and 0.158 fF/um, but a
+bus packed at the minimum pitch carries 0.24 to 0.27 fF/um.
+
+=====================  =================  =================  =============
+Repeater, 150 um       M4 (ps/um)         M6 (ps/um)         Slew (ps)
+stage, placement RC
+=====================  =================  =================  =============
+BUFx4f LVT             0.70               0.56               168 / 125
+BUFx6f LVT             0.62               0.47               142 / 101
+BUFx6f SLVT            0.56               0.41               136 / 94
+INVx8 LVT, 87 um       0.54               0.41               123
+=====================  =================  =================  =============
+
+Inverters are about 15% faster per um, but a line of inverters must have an
+even count at every sink, which on a bus with taps takes a second inverter at
+each tap, and twice as many cells for the same reach. The buffers at 150 um
+stay within 15% of the best line at half the cells. The fill bus takes a
+BUFx6f in LVT, and a BUFx12f where the bank pins that a station drives load
+it with 8 fF or more (some fill pins carry 24 fF, and a BUFx6f station took
+185 ps with two of them). The buses with 75 ps or more of their budget in
+hand take a BUFx4f in LVT, and the scan feedthroughs a BUFx6f in SLVT,
+because their ports leave them the least time.
+
+Stations stand every 150 um along the spine at x = 65.7, 215.7, 365.7, 515.7
+and 665.7 um, counted from the die's middle. A line gets a repeater at every
+station that it passes, but none within 10 um of either end. A bus with sinks
+along its way is a trunk, and each sink hangs on the last station before it,
+or on a station up to 20 um past it, which then drives only a short leg. The
+fill bus therefore runs from the AXI unit as one trunk through the stations,
+and each column's facing pair of fill pins hangs on the station nearest
+them. A tap station at each column's fill pins, 184.32 um apart, was tried:
+with its repeaters in one strip the detailed router stalled in the pin field,
+and with each repeater at its own pins' x the global route overflowed by 866
+tracks.
+
+A bank output or an input port drives about 60 um of wire within the slew
+limit, so a longer line from one starts with a repeater beside the pin,
+gathered in stations 5 um wide along the bank's edge. A station's repeaters
+fill the spine's rows around its x, spread evenly over their band: a bus of
+the lower banks in the lower half, of the upper banks in the upper half, and
+a bus of both rows over the whole height. A bus's wires stay near the rows
+of its repeaters, and the fill bus packed into the middle third of the rows
+overflowed M6 by 1,848 tracks.
+
+The spine's rows are about a tenth full, and at a placement density of 0.60
+the placer packed the merge FIFOs and their neighbours into blocks across the
+spine's whole height, where the fill and response buses overflowed the
+global route by 1,372 tracks at x = 275 to 350 um. The top is placed at a
+density of 0.35.
+
+===================  ======  =====  =====  =====  =====  ==========  ======
+Stations             65.7    215.7  365.7  515.7  665.7  beside a    All
+                                                          source
+===================  ======  =====  =====  =====  =====  ==========  ======
+repeaters            92      881    1,134  962    663    1,022       4,754
+===================  ======  =====  =====  =====  =====  ==========  ======
+
+By class the plan builds 2,082 repeaters on the fill bus (88 of them
+BUFx12f), 1,053 on the responses, 710 on the read requests, 524 on the scan
+feedthroughs, 240 on the lookup requests, 138 on the configuration bus and 7
+on the credits. The request credits and the resets stay within 60 um of a
+station or their source and need none.
+
+Timing against the budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's side of every bank port, from the layout's own report on the
+routed, extracted top (worst of the eight places, SS), against budget
+version 2:
+
+====================  ===============  =========  =================
+Interface             Worst (ps)       Version 2  Release 1.2 (ps)
+====================  ===============  =========  =================
+request (in)          376, u_bank3     630        --
+request credit (out)  230              440        --
+response (out)        530              590        --
+response credit (in)  322              610        --
+read request (out)    559              580        --
+read credit (in)      418              570        --
+fill (in)             595              640        --
+configuration (in)    564              640        --
+reset (in)            177              480        --
+scan in (in)          668, u_bank1     690        678.1, u_bank1
+scan out (out)        674, u_bank5     680        664.6
+====================  ===============  =========  =================
+
+The scan feedthroughs keep the least margin, 22 and 6 ps, with no threshold
+swap after routing. The release record gives the sign-off figures.
+
+Count and what is left to repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's count is its 4,754 repeaters and the repair that it leaves: in
+release 1.2 the nets outside the classes took 2,405 of the repair's buffers
+and inverters (1,065 and 1,340), and the classes 10,577. The plan's count is
+therefore 7,159, and the release's ceiling for the planned repeaters and the
+setup repair's buffers and inverters together is that count plus 10%, 7,875.
+
+The layout's repair keeps everything else: the nets inside each unit, the
+first net of every line from its source to the first repeater, the lookup
+queues' hop to their bank pins, the merge's and the AXI unit's own way from
+their FIFOs and slots to their ports, the scan enable's tree, and hold.
+
+A planned repeater is named ``spine_CLASS_STATION_N`` (the station is ``src``
+beside a source) and placed FIRM. Every stage sets it and the net that it
+drives dont_touch, so that no repair sizes, removes or buffers them, and
+gives that net its class's layer range, which the global and detailed
+routers follow. ``make clock-report`` counts the planned repeaters apart
+from the repair's cells.
+
+
 Spare cells and ECOs
 --------------------
 
@@ -1128,6 +1333,12 @@ their legs add about 67 ps at SS, and hold only gains.
 The fix touches five nets: the RRESP bit 1 net, which loses the register and
 gains the NOR2, the RRESP bit 0 net, which gains the NOR2, the NOR2's and the
 inverter's outputs, and the group's tie net. Its ceiling is 10 rerouted nets.
+
+From release 1.3 the AXI unit's RTL holds the change: ``fill_resp[1]`` registers
+``m_axi_rresp[1] | m_axi_rresp[0]``, and the reference model takes any RRESP
+other than OKAY as an error. Release 1.3 is laid out anew, so its top carries
+the OR in synthesized logic and its spare groups are all free again.
+Releases 1.2 and 1.2.1 build from commit 8a6c1e6.
 
 Budgets
 -------
