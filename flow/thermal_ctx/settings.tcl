@@ -124,14 +124,14 @@ set trunk_rule {-spacing {M4:M7 *2}}
 
 # repair after the tree
 set setup_margin 10
-# Hold is repaired to 12 ps, and to 20 ps on the paths from and to the top's
-# ports (budget_guard.tcl), where an AXI input into a late fill register lost
-# 13.5 ps from the global routes to the extracted wires. With 15 ps everywhere, 3,061 scan paths that met
+# Hold is repaired to 12 ps, and to 15 ps on the paths from and to the top's
+# ports (budget_guard.tcl). 20 ps at the ports padded the AXI read ID's way
+# into the late fill-valid registers and left it 17 ps of setup. With 15 ps everywhere, 3,061 scan paths that met
 # hold took a buffer for the margin alone (release 1.1). With 8 ps the routed
 # top kept 3.9 ps (release 1.2 and the first runs of 1.3), on scan paths
 # between two gated groups of the response merge.
 set hold_margin 12
-set hold_port_margin 20
+set hold_port_margin 15
 # options of the layout tool's own for the repair behind the tree, which its
 # settings file fills in
 set hold_repair_options {}
@@ -234,15 +234,19 @@ dict set spine_layers scan M5-M7
 # column's fill pins (every 184.32 um) stalled detailed routing in the pin
 # field with its repeaters in a strip, and overflowed the global route by 866
 # tracks with each repeater at its own pins' x.
-# The buses with 75 ps or more left of their budget take BUFx4f. A repeater
-# that drives 8 fF or more of bank pins takes a BUFx12f: with two fill pins
-# of 24 fF each a BUFx6f station took 185 ps.
+# The buses with 75 ps or more left of their budget take BUFx4f. Bank pins
+# that load a repeater with 8 fF or more get a BUFx12f tap beside them: with
+# two fill pins of 24 fF each a BUFx6f station took 185 ps, and a BUFx12f
+# station still left them at 330 ps against the bank's limit of 256 ps.
 set spine_heavy_load 8.0
 set spine_heavy_cell BUFx12f
 foreach class {request request_credit response response_credit read read_credit config reset} {
     dict set spine_repeater_cells $class BUFx4f_ASAP7_75t_L
 }
-dict set spine_repeater_cells scan BUFx6f_ASAP7_75t_SL
+# The scan feedthroughs take BUFx12f in SLVT: their ports leave them the
+# least time, and with BUFx6f the worst scan_out came to 674 to 690 ps of
+# its 680 between runs.
+dict set spine_repeater_cells scan BUFx12f_ASAP7_75t_SL
 # The scan feedthroughs took 266 ps over 540 um to u_bank1 even with
 # BUFx12f, with 0.24 fF/um on their wires, most of it coupling to their
 # neighbours, so they keep double spacing.

@@ -70,12 +70,12 @@ proc spine_stations {x0 x1} {
 }
 
 # A repeater at station k, fed from input_net; returns its output net, which
-# is new unless given. A grid station is a number, and a source's own station
-# is src:NAME.
+# is new unless given. A grid station is a number, a source's own station
+# src:NAME and a heavy pins' tap tap:NAME.
 proc spine_repeater {class k input_net band {net ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster [dict get $::spine_repeater_cells $class]]
-    set label [expr {[string is integer $k] ? $k : "src"}]
+    set label [expr {[string is integer $k] ? $k : [lindex [split $k :] 0]}]
     set name [format "spine_%s_%s_%d" $class $label [incr ::spine_count]]
     set inst [odb::dbInst_create $block $master $name]
     if {$net eq ""} {
@@ -270,35 +270,53 @@ proc plan_spine_wires {} {
     puts [format "spine: %d nets of %d classes, %d lines, %d repeaters" \
         [dict size $planned] [dict size $classes] $lines $::spine_count]
 
-    # A repeater whose bank pins load it with spine_heavy_load or more takes
-    # the heavier cell of its threshold. Some fill pins carry 24 fF.
-    set heavy 0
+    # Bank pins that load a repeater with spine_heavy_load or more get a tap
+    # repeater of their own, a heavier cell of the same threshold, beside
+    # them. Some fill pins carry 24 fF, and the bank limits their slew.
+    set taps 0
     foreach inst [$block getInsts] {
         if {![string match spine_* [$inst getName]]} {
             continue
         }
+        set net [[$inst findITerm Y] getNet]
         set load 0.0
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set pins {}
+        foreach iterm [$net getITerms] {
             if {[spine_is_bank $iterm]} {
                 set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                 set load [expr {$load + [get_property [get_property $pin liberty_port] capacitance]}]
+                lappend pins $iterm
             }
         }
-        if {$load >= $::spine_heavy_load} {
-            set master [[$inst getMaster] getName]
-            set stronger [[ord::get_db] findMaster [regsub {^BUFx[0-9]+f?_} $master ${::spine_heavy_cell}_]]
-            $inst swapMaster $stronger
-            incr heavy
+        if {$load < $::spine_heavy_load} {
+            continue
         }
+        regexp {^spine_([a-z_]+)_} [$inst getName] -> class
+        set x [tcl::mathop::+ {*}[lmap iterm $pins {lindex [spine_iterm_xy $iterm] 0}]]
+        set x [expr {$x / [llength $pins]}]
+        set key tap:$class:[expr {int($x / $::spine_source_bin)}]
+        dict set ::spine_station_x $key $x
+        dict lappend ::spine_source_xs $key $x
+        set rows [lsort -unique [lmap iterm $pins {expr {[[$iterm getInst] getOrient] eq "MX" ? "upper" : "lower"}}]]
+        set band [expr {[llength $rows] == 1 ? [lindex $rows 0] : "centre"}]
+        set tap_net [spine_repeater $class $key $net $band]
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        set tap [[$tap_net getFirstOutput] getInst]
+        set master [[$tap getMaster] getName]
+        $tap swapMaster [[ord::get_db] findMaster [regsub {^BUFx[0-9]+f?_} $master ${::spine_heavy_cell}_]]
+        incr taps
     }
-    puts "spine: $heavy repeaters with heavy bank pins take $::spine_heavy_cell"
+    puts "spine: $taps taps of heavy bank pins"
     spine_place_stations
 
     # Dense buses that the budget leaves little time keep their neighbours
     # one track away, which halves the coupling of their wires.
     create_ndr -name spine_spaced {*}$::spine_spacing_rule
     foreach inst [$block getInsts] {
-        if {[regexp {^spine_([a-z_]+)_(?:-?\d+|src)_\d+$} [$inst getName] -> class]
+        if {[regexp {^spine_([a-z_]+)_(?:-?\d+|src|tap)_\d+$} [$inst getName] -> class]
                 && $class in $::spine_spaced_classes} {
             assign_ndr -ndr spine_spaced -net [[[$inst findITerm Y] getNet] getName]
         }
@@ -307,8 +325,8 @@ proc plan_spine_wires {} {
 
 # Each station's repeaters are packed into the spine's rows around the
 # station's x, lower-row buses in the lower half, upper-row buses in the upper
-# half and buses of both rows over the whole height, clear of taps and other
-# fixed cells. A bus's wires stay close to the rows of its repeaters, and the
+# half, buses of both rows over the whole height and a tap of both rows' pins
+# in the middle third, clear of taps and other fixed cells. A bus's wires stay close to the rows of its repeaters, and the
 # fill bus in the middle third of the rows overflowed M6.
 proc spine_place_stations {} {
     set spine_y0 $::spine_y0
@@ -327,10 +345,12 @@ proc spine_place_stations {} {
     set rows [lsort -real -index 0 $rows]
     set count [llength $rows]
     set half [expr {$count / 2}]
+    set third [expr {$count / 3}]
     set bands [dict create \
         lower [lrange $rows 0 [expr {$half - 1}]] \
         upper [lreverse [lrange $rows $half end]] \
-        middle $rows]
+        middle $rows \
+        centre [lrange $rows $third end-$third]]
 
     # fixed cells in the spine's rows, by row
     set fixed [dict create]
@@ -355,7 +375,7 @@ proc spine_place_stations {} {
         } else {
             set x [expr {round([dict get $::spine_station_x $k] * $dbu)}]
         }
-        foreach band {lower middle upper} {
+        foreach band {lower middle centre upper} {
             set group {}
             foreach entry $cells {
                 if {[lindex $entry 1] eq $band} {
@@ -423,7 +443,7 @@ proc protect_spine_wires {} {
     set by_class [dict create]
     foreach cell $cells {
         set inst [$block findInst [get_full_name $cell]]
-        regexp {^spine_([a-z_]+)_(?:-?\d+|src)_\d+$} [$inst getName] -> class
+        regexp {^spine_([a-z_]+)_(?:-?\d+|src|tap)_\d+$} [$inst getName] -> class
         dict lappend by_class $class [[[$inst findITerm Y] getNet] getName]
     }
     dict for {class names} $by_class {

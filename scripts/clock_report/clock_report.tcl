@@ -325,7 +325,7 @@ switch $step {
                     error "hold buffer $name is in neither stage DEF"
                 }
                 dict set hold_stage $name $role
-            } elseif {[regexp {^spine_[a-z_]+_(-?\d+|src)_\d+$} $name]} {
+            } elseif {[regexp {^spine_[a-z_]+_(-?\d+|src|tap)_\d+$} $name]} {
                 set role planned_repeater
             } elseif {[regexp {^rebuffer\d+$} $name]} {
                 set role "setup_[expr {[is_inverter $master] ? {inverter} : {buffer}}]"
