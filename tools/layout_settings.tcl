@@ -11,6 +11,10 @@ set_signoff_parts -noise_cures 0
 # gate's enable missed by 16.6 ps in flat timing). close_reachable goes on to
 # the ends within reach.
 set repair_behind_tree_settings {set_opt_config -close_reachable 1}
+# Setup repair behind the tree moves no cell. It moved a merge register
+# 20.7 um, along a late path or off a sagging rail, past the reach of the
+# spare groups that the placement stage had put round it.
+set setup_repair_options {-skip_cell_moves}
 # Hold repair pads no end that meets its margin. Without this the repair on
 # the global routes took 1,700 buffers at ends that were already over it.
 set hold_repair_options {-hold_missed_only}
