@@ -165,6 +165,7 @@ proc spare_place_group {block masters rows blocked_name x y width group} {
 
 proc place_spare_groups {} {
     global spare_cells spare_tie spare_dense_units spare_dense_reach spare_base_reach spare_allowance
+    global spare_move_margin
 
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -266,7 +267,7 @@ proc place_spare_groups {} {
     # A dense register that lies near the edge of its nearest group's reach
     # gets a group beside it, so that the moves of later stages keep it within
     # reach.
-    set edge [expr {round(($spare_dense_reach - 2.5) * $dbu) - $width / 2}]
+    set edge [expr {round(($spare_dense_reach - $spare_move_margin) * $dbu) - $width / 2}]
     set added 0
     foreach register $dense_registers {
         lassign $register x y

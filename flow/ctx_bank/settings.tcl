@@ -47,6 +47,9 @@ set spare_dense_units {u_walker u_lookup u_port}
 set spare_dense_reach 24
 set spare_base_reach 48
 set spare_allowance 6
+# A register nearer than this to the edge of its nearest group's reach gets
+# a group beside it.
+set spare_move_margin 2.5
 set spare_min_groups 39
 
 # clock tree

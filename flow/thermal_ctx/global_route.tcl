@@ -21,7 +21,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 # Hold is repaired on placement estimates. On the global routes the trunk's
 # stages came out up to 20 ps slower than extracted, and unevenly, so that a
 # port path into the fill registers read 25.7 ps of hold slack where sign-off

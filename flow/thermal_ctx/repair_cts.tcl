@@ -10,7 +10,7 @@ set_dont_use $repair_dont_use
 unset_dont_use $hold_delay_cells
 eval $repair_behind_tree_settings
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 buffer_bare_ports $port_buffer
 detailed_placement

@@ -69,6 +69,9 @@ set spare_dense_units {u_front u_axi u_merge}
 set spare_dense_reach 30
 set spare_base_reach 48
 set spare_allowance 6
+# A register nearer than this to the edge of its nearest group's reach gets
+# a group beside it.
+set spare_move_margin 2.5
 set spare_min_groups 50
 
 # clock tree
@@ -134,6 +137,7 @@ set hold_margin 12
 set hold_port_margin 15
 # options of the layout tool's own for the repair behind the tree, which its
 # settings file fills in
+set setup_repair_options {}
 set hold_repair_options {}
 set repair_behind_tree_settings {}
 set port_buffer BUFx4_ASAP7_75t_R
