@@ -436,17 +436,17 @@ whose fix is not built says so, and the item is open.
      - Both ends keep 10 um (``spine_end_keep``), so a stage between
        repeaters is at most 150 um, and a sink hangs on a station up to
        20 um past it rather than on the one 150 um before it. The plan
-       gives the slew by layer and cell. A repeater that drives 8 fF or
-       more of bank pins is a BUFx12f.
+       gives the slew by layer and cell. Bank pins of 8 fF or more get a
+       BUFx12f tap beside them.
      - sign-off's electrical check on the routed top
    * - W4
      - With every net of a line dont_touch, hold repair has no place on the
        fill lines to the near column, the scan lines and the credits, and a
        miss could only be mended inside the bank.
      - moderate
-     - A line's first net is left to repair, which may pad it. A miss on a
-       repeater's own net has no place and would need a hold margin in
-       the repair ahead of it; none was seen.
+     - A line's first net is left to repair, which may pad it, and the
+       repair behind the tree keeps 12 ps of hold (8 in release 1.2). A miss
+       on a repeater's own net has no place to be mended; none was seen.
      - sign-off's hold check at FF
    * - W5
      - The layer keep is a command of the layout tool's own, not OpenROAD's,

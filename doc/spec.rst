@@ -1016,11 +1016,14 @@ Inverters are about 15% faster per um, but a line of inverters must have an
 even count at every sink, which on a bus with taps takes a second inverter at
 each tap, and twice as many cells for the same reach. The buffers at 150 um
 stay within 15% of the best line at half the cells. The fill bus takes a
-BUFx6f in LVT, and a BUFx12f where the bank pins that a station drives load
-it with 8 fF or more (some fill pins carry 24 fF, and a BUFx6f station took
-185 ps with two of them). The buses with 75 ps or more of their budget in
-hand take a BUFx4f in LVT, and the scan feedthroughs a BUFx6f in SLVT,
-because their ports leave them the least time.
+BUFx6f in LVT, and the buses with 75 ps or more of their budget in hand a
+BUFx4f in LVT. The scan feedthroughs take a BUFx12f in SLVT, because their
+ports leave them the least time: with a BUFx6f their worst figure moved
+between 674 and 690 ps of its 680 from one layout to the next. Bank pins
+that load a repeater with 8 fF or more get a BUFx12f tap of their own beside
+them. Some fill pins carry 24 fF, and the bank limits their slew to about
+256 ps: a station that drove two of them took 185 ps as a BUFx6f, and left
+them at 330 ps as a BUFx12f.
 
 Stations stand every 150 um along the spine at x = 65.7, 215.7, 365.7, 515.7
 and 665.7 um, counted from the die's middle. A line gets a repeater at every
@@ -1049,18 +1052,18 @@ spine's whole height, where the fill and response buses overflowed the
 global route by 1,372 tracks at x = 275 to 350 um. The top is placed at a
 density of 0.35.
 
-===================  ======  =====  =====  =====  =====  ==========  ======
-Stations             65.7    215.7  365.7  515.7  665.7  beside a    All
+===================  ======  =====  =====  =====  =====  ========  ====  =====
+Stations             65.7    215.7  365.7  515.7  665.7  beside a  taps  All
                                                           source
-===================  ======  =====  =====  =====  =====  ==========  ======
-repeaters            92      881    1,134  962    663    1,022       4,754
-===================  ======  =====  =====  =====  =====  ==========  ======
+===================  ======  =====  =====  =====  =====  ========  ====  =====
+repeaters            92      881    1,134  962    663    1,022     88    4,842
+===================  ======  =====  =====  =====  =====  ========  ====  =====
 
-By class the plan builds 2,082 repeaters on the fill bus (88 of them
-BUFx12f), 1,053 on the responses, 710 on the read requests, 524 on the scan
+By class the plan builds 2,170 repeaters on the fill bus (88 of them taps),
+1,053 on the responses, 710 on the read requests, 524 on the scan
 feedthroughs, 240 on the lookup requests, 138 on the configuration bus and 7
-on the credits. The request credits and the resets stay within 60 um of a
-station or their source and need none.
+on the credits. The request credits and the resets reach their banks within
+60 um of their sources and need none.
 
 Timing against the budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1069,33 +1072,34 @@ The top's side of every bank port, from the layout's own report on the
 routed, extracted top (worst of the eight places, SS), against budget
 version 2:
 
-====================  ===============  =========  =================
-Interface             Worst (ps)       Version 2  Release 1.2 (ps)
-====================  ===============  =========  =================
-request (in)          376, u_bank3     630        --
-request credit (out)  230              440        --
-response (out)        530              590        --
-response credit (in)  322              610        --
-read request (out)    559              580        --
-read credit (in)      418              570        --
-fill (in)             595              640        --
-configuration (in)    564              640        --
-reset (in)            177              480        --
-scan in (in)          668, u_bank1     690        678.1, u_bank1
-scan out (out)        674, u_bank5     680        664.6
-====================  ===============  =========  =================
+====================  =================  =========
+Interface             Worst (ps)         Version 2
+====================  =================  =========
+request (in)          363.5, u_bank3     630
+request credit (out)  228.5, u_bank3     440
+response (out)        536.9, u_bank3     590
+response credit (in)  345.1, u_bank7     610
+read request (out)    517.4, u_bank0     580
+read credit (in)      383.8, u_bank4     570
+fill (in)             565.6, u_bank0     640
+configuration (in)    529.0, u_bank7     640
+reset (in)            171.0, u_bank3     480
+scan in (in)          656.8, u_bank5     690
+scan out (out)        676.4, u_bank1     680
+====================  =================  =========
 
-The scan feedthroughs keep the least margin, 22 and 6 ps, with no threshold
-swap after routing. The release record gives the sign-off figures.
+The scan outputs keep the least margin, 3.6 ps, with no threshold swap after
+routing; release 1.2 held them at 664.6 ps with one. The release record
+gives the sign-off figures.
 
 Count and what is left to repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan's count is its 4,754 repeaters and the repair that it leaves: in
+The plan's count is its 4,842 repeaters and the repair that it leaves: in
 release 1.2 the nets outside the classes took 2,405 of the repair's buffers
 and inverters (1,065 and 1,340), and the classes 10,577. The plan's count is
-therefore 7,159, and the release's ceiling for the planned repeaters and the
-setup repair's buffers and inverters together is that count plus 10%, 7,875.
+therefore 7,247, and the release's ceiling for the planned repeaters and the
+setup repair's buffers and inverters together is that count plus 10%, 7,972.
 
 The layout's repair keeps everything else: the nets inside each unit, the
 first net of every line from its source to the first repeater, the lookup
@@ -1103,7 +1107,7 @@ queues' hop to their bank pins, the merge's and the AXI unit's own way from
 their FIFOs and slots to their ports, the scan enable's tree, and hold.
 
 A planned repeater is named ``spine_CLASS_STATION_N`` (the station is ``src``
-beside a source) and placed FIRM. Every stage sets it and the net that it
+beside a source and ``tap`` beside heavy pins) and placed FIRM. Every stage sets it and the net that it
 drives dont_touch, so that no repair sizes, removes or buffers them, and
 gives that net its class's layer range, which the global and detailed
 routers follow. ``make clock-report`` counts the planned repeaters apart
@@ -1205,17 +1209,26 @@ the way to the nearest free row segment and the moves of later stages. Each
 group goes into the free row segment nearest its point. A register that still
 lies more than the reach less 5 um from the middle of its nearest group gets a
 group beside it, so that the farthest cell of that group stays within reach
-once later stages have moved the register a little.
+once later stages have moved the register a little. From release 1.3 setup
+repair behind the top's clock tree moves no cell: it had moved a merge
+register 20.7 um, past the reach of the groups round it.
 
 The count follows from the reaches and the area of rows. These are the counts
-of release 1.2, from the spare check on each level's final layout:
+from the spare check on each level's final layout:
 
-===========  ======  =====  ======  ====  ======  ==============  ================
-Level        Groups  Dense  Beside  Base  Spares  Function cells  Spares and ties
-===========  ======  =====  ======  ====  ======  ==============  ================
-ctx_bank     39      30     7       2     468     31,689          1.60%
-thermal_ctx  50      34     0       16    600     33,159          1.96%
-===========  ======  =====  ======  ====  ======  ==============  ================
+========================  ======  =====  ======  ====  ======  ==============  ================
+Level                     Groups  Dense  Beside  Base  Spares  Function cells  Spares and ties
+========================  ======  =====  ======  ====  ======  ==============  ================
+ctx_bank, 1.2 and 1.3     39      30     7       2     468     31,689          1.60%
+thermal_ctx, release 1.2  50      34     0       16    600     33,159          1.96%
+thermal_ctx, release 1.3  55      39     1       15    660     29,228          2.45%
+========================  ======  =====  ======  ====  ======  ==============  ================
+
+In release 1.3 the top's registers spread over more of the spine at the lower
+placement density (Spine wires), which takes five more groups, and the
+repair's cells fell by about 4,000, so the share rose past 2%. By the rule
+above the top's reach would grow until the share is back within 2%. Release
+1.3 keeps 30 um, and the share is listed as open.
 
 Dense, Beside and Base split the groups by the rule that placed them. Spares
 count the twelve gates and flip-flops of a group, and the share counts its tie
