@@ -36,6 +36,7 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``ctx_bank_spares``      8a6c1e6    sign-off     +31.2     0         +13.9     1,079      0      10,757
 ``thermal_ctx_spares``   8a6c1e6    sign-off     +25.9     0         +3.9      889        0      5,558
 ``thermal_ctx_eco``      8a6c1e6    sign-off     +25.9     0         +3.9      --         0      5,558
+``thermal_ctx_spine``    work tree  sign-off*    +43.2     0         +9.6      19         0      5,470
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -83,6 +84,11 @@ The top's routed runs give setup and hold from sign-off's timing checks,
 their overflow as the bank's runs do, and the router's violation count as
 DRC, except runs 4 and 5, whose DRC column is the markers of sign-off's own
 design rule check.
+
+``spine_1.3.rst`` records the runs that planned the spine's long wires (run
+``thermal_ctx_spine``, run V there, whose sign-off figures marked \* come from
+sign-off's slack and electrical checks alone; pictures
+``thermal_ctx_route_10.png`` and ``thermal_ctx_spine_1.3.png``).
 
 The RTL freeze, with the reasons for the last RTL changes, is in
 ``rtl_freeze.rst``.
