@@ -500,7 +500,10 @@ whose fix is not built says so, and the item is open.
    * - W11
      - The centre station stands where the clock trunk's centre and middle
        buffers need sites.
-     - minor
-     - The trunk's cells are placed after the stations and legalized round
-       them. The routed clock report gives the trunk's insertion and slew.
-     - clock report of the routed run
+     - serious
+     - Found in the release 1.3 candidate: the entry's wire down the middle
+       channel reached ``clk_centre/A`` at 62.0 ps against the 60 ps clock
+       slew limit, with 1,134 repeaters at 365.7 um. The stations move half
+       a stage east of the die's middle (``spine_station_offset``); not yet
+       in a release.
+     - the project's clock-slew check on the routed top

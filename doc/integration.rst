@@ -245,8 +245,8 @@ arcs of ``m_axi_rresp``, whose setup rises by up to 125 ps at SS and 55 ps at
 FF across the tables and whose hold eases as much, and by at most 3.4 ps in
 those of ``m_axi_araddr``, ``m_axi_rid`` and ``m_axi_rdata``. Releases 1.2 and
 1.2.1 build from commit 8a6c1e6, whose ``make eco-views`` writes release
-1.2.1's views. From release 1.3 the change stands in the RTL, so EXOKAY is an
-error in every later release.
+1.2.1's views. The RTL now holds the change, so EXOKAY is an error in every
+later release.
 
 Not analysed
 ------------

@@ -1026,7 +1026,11 @@ them. Some fill pins carry 24 fF, and the bank limits their slew to about
 them at 330 ps as a BUFx12f.
 
 Stations stand every 150 um along the spine at x = 65.7, 215.7, 365.7, 515.7
-and 665.7 um, counted from the die's middle. A line gets a repeater at every
+and 665.7 um, counted from the die's middle. The station at 365.7 um stands
+where the clock entry's wire comes down the middle channel to the trunk's
+centre buffer, and in the release 1.3 candidate it took that wire's slew at
+the buffer to 62.0 ps, over the 60 ps limit. The next build moves the
+stations half a stage east. A line gets a repeater at every
 station that it passes, but none within 10 um of either end. A bus with sinks
 along its way is a trunk, and each sink hangs on the last station before it,
 or on a station up to 20 um past it, which then drives only a short leg. The
@@ -1075,22 +1079,24 @@ version 2:
 ====================  =================  =========
 Interface             Worst (ps)         Version 2
 ====================  =================  =========
-request (in)          363.5, u_bank3     630
-request credit (out)  228.5, u_bank3     440
-response (out)        536.9, u_bank3     590
-response credit (in)  345.1, u_bank7     610
-read request (out)    517.4, u_bank0     580
-read credit (in)      383.8, u_bank4     570
-fill (in)             565.6, u_bank0     640
-configuration (in)    529.0, u_bank7     640
-reset (in)            171.0, u_bank3     480
-scan in (in)          656.8, u_bank5     690
-scan out (out)        676.4, u_bank1     680
+request (in)          364.6, u_bank3     630
+request credit (out)  227.6, u_bank3     440
+response (out)        521.4, u_bank3     590
+response credit (in)  348.1, u_bank7     610
+read request (out)    536.8, u_bank0     580
+read credit (in)      408.9, u_bank4     570
+fill (in)             576.3, u_bank4     640
+configuration (in)    535.0, u_bank7     640
+reset (in)            218.9, u_bank6     480
+scan in (in)          678.4, u_bank5     690
+scan out (out)        655.0, u_bank5     680
 ====================  =================  =========
 
-The scan outputs keep the least margin, 3.6 ps, with no threshold swap after
-routing; release 1.2 held them at 664.6 ps with one. The release record
-gives the sign-off figures.
+The scan inputs keep the least margin, 11.6 ps, with no threshold swap after
+routing; release 1.2 held them at 678.1 ps with one. Between layouts built
+with the same settings these figures moved by up to 20 ps, so the scan ports
+stay the interfaces to watch. The record of the release 1.3 candidate
+(``runs/release_1.3_candidate.rst``) gives the sign-off figures.
 
 Count and what is left to repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1100,6 +1106,8 @@ release 1.2 the nets outside the classes took 2,405 of the repair's buffers
 and inverters (1,065 and 1,340), and the classes 10,577. The plan's count is
 therefore 7,247, and the release's ceiling for the planned repeaters and the
 setup repair's buffers and inverters together is that count plus 10%, 7,972.
+Release 1.3 has 4,842 and 2,719 (1,684 buffers and 1,035 inverters), 7,561
+in all.
 
 The layout's repair keeps everything else: the nets inside each unit, the
 first net of every line from its source to the first repeater, the lookup
@@ -1347,11 +1355,11 @@ The fix touches five nets: the RRESP bit 1 net, which loses the register and
 gains the NOR2, the RRESP bit 0 net, which gains the NOR2, the NOR2's and the
 inverter's outputs, and the group's tie net. Its ceiling is 10 rerouted nets.
 
-From release 1.3 the AXI unit's RTL holds the change: ``fill_resp[1]`` registers
-``m_axi_rresp[1] | m_axi_rresp[0]``, and the reference model takes any RRESP
-other than OKAY as an error. Release 1.3 is laid out anew, so its top carries
-the OR in synthesized logic and its spare groups are all free again.
-Releases 1.2 and 1.2.1 build from commit 8a6c1e6.
+The AXI unit's RTL now holds the change, for release 1.3: ``fill_resp[1]``
+registers ``m_axi_rresp[1] | m_axi_rresp[0]``, and the reference model takes
+any RRESP other than OKAY as an error. A release laid out anew carries the OR
+in synthesized logic, and its spare groups are all free again. Releases 1.2
+and 1.2.1 build from commit 8a6c1e6.
 
 Budgets
 -------

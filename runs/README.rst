@@ -37,6 +37,7 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_spares``   8a6c1e6    sign-off     +25.9     0         +3.9      889        0      5,558
 ``thermal_ctx_eco``      8a6c1e6    sign-off     +25.9     0         +3.9      --         0      5,558
 ``thermal_ctx_spine``    work tree  sign-off*    +43.2     0         +9.6      19         0      5,470
+``thermal_ctx_1.3rc``    04f4d17    sign-off     +43.2     0         +9.6      19         0      5,470
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -88,7 +89,10 @@ design rule check.
 ``spine_1.3.rst`` records the runs that planned the spine's long wires (run
 ``thermal_ctx_spine``, run V there, whose sign-off figures marked \* come from
 sign-off's slack and electrical checks alone; pictures
-``thermal_ctx_route_10.png`` and ``thermal_ctx_spine_1.3.png``).
+``thermal_ctx_route_10.png`` and ``thermal_ctx_spine_1.3.png``), and
+``release_1.3_candidate.rst`` the release run of 04f4d17 (run
+``thermal_ctx_1.3rc``), which failed the project's clock-slew check and was
+not released.
 
 The RTL freeze, with the reasons for the last RTL changes, is in
 ``rtl_freeze.rst``.
