@@ -503,7 +503,7 @@ whose fix is not built says so, and the item is open.
      - serious
      - Found in the release 1.3 candidate: the entry's wire down the middle
        channel reached ``clk_centre/A`` at 62.0 ps against the 60 ps clock
-       slew limit, with 1,134 repeaters at 365.7 um. The stations move half
-       a stage east of the die's middle (``spine_station_offset``); not yet
-       in a release.
+       slew limit, with 1,134 repeaters at 365.7 um. Open: a working run
+       with the stations half a stage east of the die's middle brought it
+       to 60.0 ps at SS, still at the limit.
      - the project's clock-slew check on the routed top

@@ -1028,9 +1028,10 @@ them at 330 ps as a BUFx12f.
 Stations stand every 150 um along the spine at x = 65.7, 215.7, 365.7, 515.7
 and 665.7 um, counted from the die's middle. The station at 365.7 um stands
 where the clock entry's wire comes down the middle channel to the trunk's
-centre buffer, and in the release 1.3 candidate it took that wire's slew at
-the buffer to 62.0 ps, over the 60 ps limit. The next build moves the
-stations half a stage east. A line gets a repeater at every
+centre buffer, and in the release 1.3 candidate that wire's slew at the
+buffer reached 62.0 ps, over the 60 ps limit. A working run with the
+stations half a stage east brought it to 60.0 ps at SS, still at the limit,
+so the entry's wire needs more than room (open). A line gets a repeater at every
 station that it passes, but none within 10 um of either end. A bus with sinks
 along its way is a trunk, and each sink hangs on the last station before it,
 or on a station up to 20 um past it, which then drives only a short leg. The

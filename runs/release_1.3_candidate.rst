@@ -80,7 +80,11 @@ repeaters, and the entry's slew at ``clk_centre/A`` rose from under 58.2 ps
 in release 1.2 to 62.0 ps at SS, 60.9 at FF and 60.5 at TT, in both modes.
 The plan's review named the hazard (W11 in the design review) and it was
 judged minor. Sign-off's own clock checks pass, since its limit is the
-libraries', not the constraints' 60 ps.
+libraries', not the constraints' 60 ps. A working run of the flow with the
+stations half a stage east of the die's middle (outside the repository's
+history) brought the slew at ``clk_centre/A`` to 60.0 ps at SS, 58.8 at FF
+and 58.4 at TT, still failing at SS, so the entry's wire needs more than the
+room around it, and that run was not carried further.
 
 Three other targets of the release are missed:
 
