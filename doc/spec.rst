@@ -1309,8 +1309,10 @@ ECO procedure
 
 An ECO starts from a release's routed database as make rebuilds it from the
 release's commit, and it leaves the frozen design's RTL and scripts as they are.
-The change to the RTL and the bench is a patch in ``eco/``, which make applies
-to a copy in the build folder, and the patched bench must pass there. The
+The change to the RTL and the bench is a patch in ``eco/`` at the ECO's
+commit, which make applies to a copy in the build folder, and the patched
+bench must pass there (release 1.2.1 at 8a6c1e6). The RTL takes the change
+for the next release laid out anew. The
 release record gives the md5 of each level's final DEF, so that a rebuild that
 differs from the released layout is seen before an ECO starts from it.
 
