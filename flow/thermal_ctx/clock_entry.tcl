@@ -1,9 +1,9 @@
 # Clock entry: rows and taps in the middle channel
 #
 # The channel between the two middle banks of the upper row is too narrow for
-# the tap cell rule, so the floorplan drops its rows. Two short stacks of rows
-# are put back by hand, with a tap cell at each end: one at its north end for
-# the clock entry buffer next to the pin, and one halfway down for a repeater.
+# the tap cell rule, so the floorplan drops its rows. A short stack of rows is
+# put back by hand for the clock entry buffer, with a tap cell at each end of
+# each row, and with channel_repeater a second one halfway down for a repeater.
 
 proc entry_channel {} {
     set block [ord::get_db_block]
@@ -34,8 +34,14 @@ set core_y0 [[$block getCoreArea] yMin]
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_width [$tap_master getWidth]
 set channel_rows [expr {($channel_top - $channel_bottom) / $row_dbu}]
-set stacks [list entry $channel_top]
+# The entry stack stands entry_depth of the way down the channel, counted
+# between a stack at its north end (0) and one at its south end (1).
+set entry_top [expr {$channel_top - int(round($entry_depth * ($channel_rows - $entry_rows))) * $row_dbu}]
+set stacks [list entry $entry_top]
 if {$channel_repeater} {
+    if {$entry_depth != 0} {
+        error "channel_repeater needs the entry at the channel's north end (entry_depth 0)"
+    }
     lappend stacks repeater [expr {$channel_bottom + (($channel_rows + $entry_rows) / 2) * $row_dbu}]
 }
 foreach {stack top} $stacks {

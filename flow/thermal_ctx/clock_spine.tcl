@@ -171,7 +171,8 @@ set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
 set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs 3]) / 2}]
 set column_step [expr {([lindex $column_xs 3] - [lindex $column_xs 0]) / 3}]
 
-# entry, in the rows below the pin, and a repeater halfway down the channel
+# entry, in the channel's rows below the pin, and a repeater halfway down the
+# channel
 proc stack_middle {stack} {
     set boxes {}
     foreach row [[ord::get_db_block] getRows] {
@@ -307,7 +308,7 @@ foreach net $tap_nets {
 
 # trunk wiring
 create_ndr -name clock_trunk {*}$trunk_rule
-foreach net [concat $trunk_nets {*}[dict values $pad_chains] $tap_nets] {
+foreach net [concat [list $clk_net] $trunk_nets {*}[dict values $pad_chains] $tap_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 

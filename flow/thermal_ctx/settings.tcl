@@ -82,11 +82,20 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_max_skew 25
 
 # spine structure
-# The entry rows sit at the north end of the channel between the two middle
-# banks of the upper row, because the port's BUFx4 cannot drive the channel's
-# length of wire within the clock slew limit. channel_repeater adds a second
-# stack of rows halfway down the channel with a repeater in them.
+# The entry rows sit in the channel between the two middle banks of the upper
+# row, entry_depth of the way down it (0 at its north end, 1 at its south end).
+# The port's BUFx4 cannot drive the channel's whole length within the clock
+# slew limit, and the entry's BUFx24 drove it with 62.0 ps at the centre's
+# input at SS once the spine's stations stood beside the centre (release 1.3
+# candidate). Part way down, the port's driver takes the upper part of the
+# wire and the entry buffer the rest, with no stage added. Halfway down, the
+# edges at SS were 40.7 ps at the entry's input and 34.3 ps at the centre's;
+# 40% of the way down, 36.3 and 40.4 ps, with flat setup at +12.6 ps against
+# +53.8 ps halfway (runs W and X of the spine plan's record). channel_repeater
+# adds a second stack of rows halfway down the channel with a repeater in
+# them, one level more, and needs entry_depth 0.
 set entry_rows 4
+set entry_depth 0.5
 set channel_repeater 0
 set entry_buffer BUFx24_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
