@@ -561,6 +561,19 @@ for {set round 1} {$round <= 3} {incr round} {
         $round $top_mean $bank_mean $gap [llength [dict get $pad_chains 0]] $step]
     if {abs($gap) <= $clock_align_tolerance} break
     set change [expr {round($gap / $step)}]
+    # A pad adds a level to every register of the top, so pads go in only as
+    # far as the deepest register stays within max_levels. The group balance
+    # above has taken registers to max_levels already.
+    if {$change > 0} {
+        set ::sink_level {}
+        sink_levels $clk_net 0
+        set deepest [tcl::mathfunc::max {*}[dict values $::sink_level]]
+        if {$deepest + $change > $max_levels} {
+            puts [format "alignment: %d pads asked for, %d levels left below the deepest register" \
+                $change [expr {$max_levels - $deepest}]]
+            set change [expr {max(0, $max_levels - $deepest)}]
+        }
+    }
     if {$change == 0} break
     for {set k 0} {$k < 4} {incr k} {
         for {set i 0} {$i < abs($change)} {incr i} {
