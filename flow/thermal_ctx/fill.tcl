@@ -7,7 +7,12 @@ source flow/thermal_ctx/load.tcl
 foreach line [split [string trim [read [open $::env(SWAPS_IN)]]] \n] {
     if {$line eq ""} continue
     lassign $line name master
-    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    set inst [[ord::get_db_block] findInst $name]
+    # A planned repeater is dont_touch, and a swap keeps it in place.
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
 }
 puts "threshold swaps after routing: [llength [split [string trim [read [open $::env(SWAPS_IN)]]] \n]] cells"
 

@@ -216,7 +216,16 @@ set spine_end_keep 10
 # A station within 20 um past a sink drives it. Column 2's fill pins stand
 # 1.3 um east of the station at 515.7 um, and hung on the station before,
 # 150 um away, their heavy pins at the far end of its wire took 215 ps.
+# This holds at a line's far end too: column 3's configuration pins stand
+# 2.7 um before the station at 665.7 um, and hung on the station at 515.7 um
+# through 229 um of wire, u_bank7/cfg_base[41] reached 319.9 ps of slew at
+# SS against the bank's limit of 319.7 ps.
 set spine_tap_reach 20
+# After routing, a planned repeater whose wire leaves one of its sinks an edge
+# over this at SS goes to SLVT. The cells' and the banks' input limits are
+# about 320 ps, and a 150 um fill stage with its legs reached 324 ps on the
+# extracted wires.
+set spine_slew_guard 280
 
 # A bank output drives about 60 um of wire within the slew limit, so a
 # longer line starts with a repeater beside the pin. Such repeaters gather in

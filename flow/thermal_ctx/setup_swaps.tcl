@@ -23,6 +23,42 @@ report_worst_slack -min -digits 1
 repair_timing -setup -sequence vt_swap -setup_margin $routed_setup_margin -skip_last_gasp
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The planned repeaters are kept from the repair, so none of the repair's
+# slew fixes reach their nets. Where a line's extracted wire leaves the edge
+# at one of its sinks over spine_slew_guard at SS, its driver goes to SLVT,
+# which keeps the footprint and drives harder.
+set spine_slew_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spine_* [$inst getName]]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+        continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    if {$worst > $spine_slew_guard} {
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        $inst setDoNotTouch 1
+        puts [format "spine slew: %s to SLVT, %.1f ps at %s" [$inst getName] $worst $worst_pin]
+        incr spine_slew_swaps
+    }
+}
+puts "spine slew: $spine_slew_swaps drivers to SLVT"
 source flow/thermal_ctx/bank_ports.tcl
 report_bank_ports $::env(PORTS_OUT) slow
 

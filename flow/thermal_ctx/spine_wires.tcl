@@ -91,7 +91,10 @@ proc spine_repeater {class k input_net band {net ""}} {
 # order of distance.
 proc spine_line {class net x0 sinks band source} {
     set far [lindex $sinks end 0]
-    set stations [spine_stations $x0 $far]
+    # The farthest sinks may hang on a station up to spine_tap_reach past
+    # them too, so the line's stations reach that far.
+    set reach [expr {$far >= $x0 ? $::spine_tap_reach : -$::spine_tap_reach}]
+    set stations [spine_stations $x0 [expr {$far + $reach}]]
 
     # A bank output or an input port drives no long wire: its line starts
     # with a repeater of its own beside it.
