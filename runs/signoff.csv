@@ -31,19 +31,19 @@ thermal_ctx,bench_lookups_per_cycle,1
 thermal_ctx,bench_misses_per_rtt,104.4
 thermal_ctx,bench_mixed_lookups_per_cycle,0.904
 thermal_ctx,bench_walks,14
-thermal_ctx,cell_area_um2,5514.78
+thermal_ctx,cell_area_um2,5532.51
 thermal_ctx,core_area_um2,89438.2
 thermal_ctx,die_area_um2,221398
 thermal_ctx,excepted_endpoints,0
 thermal_ctx,exceptions,2
-thermal_ctx,hold_slack_ns,0.009685
+thermal_ctx,hold_slack_ns,0.007393
 thermal_ctx,miss_completion_share,0.932143
 thermal_ctx,period_ns,1
-thermal_ctx,power_mw,290.809
-thermal_ctx,setup_slack_ns,0.055359
+thermal_ctx,power_mw,290.76
+thermal_ctx,setup_slack_ns,0.046556
 thermal_ctx,synth_cells,17108
-thermal_ctx,timed_endpoints,45238
-thermal_ctx,wire_length_um,1.02943e+06
+thermal_ctx,timed_endpoints,45240
+thermal_ctx,wire_length_um,1.03082e+06
 thermal_ctx_eco,bench_busy_end_ns,15518.5
 thermal_ctx_eco,bench_busy_start_ns,13918.5
 thermal_ctx_eco,bench_hit_latency_cycles,9
