@@ -246,7 +246,10 @@ read by ``make clock-report`` and by sign-off. The release's final build
      - moderate
      - The pad chain is set from measurement, a stage at a time, and group
        balance adds a stage only where the level count leaves room. The
-       flow counts levels after the tree.
+       flow counts levels after the tree. From release 1.3 the alignment's
+       pads also go in only where the level count leaves room: a working
+       run of release 1.3 put one pad behind the balance and 21 registers
+       at 13 levels.
      - ``runs/top_clock_1.1.rst``, levels
    * - C5
      - Gated and free-running registers were not balanced by construction:
@@ -503,7 +506,11 @@ whose fix is not built says so, and the item is open.
      - serious
      - Found in the release 1.3 candidate: the entry's wire down the middle
        channel reached ``clk_centre/A`` at 62.0 ps against the 60 ps clock
-       slew limit, with 1,134 repeaters at 365.7 um. Open: a working run
-       with the stations half a stage east of the die's middle brought it
-       to 60.0 ps at SS, still at the limit.
+       slew limit, with 1,134 repeaters at 365.7 um. A working run with the
+       stations half a stage east of the die's middle brought it to 60.0 ps
+       at SS, still at the limit. Fixed in release 1.3: the entry's rows
+       stand halfway down the channel, so that the port's driver takes the
+       upper 61 um of wire and the entry buffer the lower 93 um; 40.7 ps at
+       the entry's input and 34.0 ps at the centre's, at SS, in the
+       release build.
      - the project's clock-slew check on the routed top

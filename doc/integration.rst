@@ -110,28 +110,29 @@ pin. ``rst_n`` is synchronous and active low, and must be held low for at
 least 16 cycles. The handshake outputs fall at the first edge that samples it
 low, and ``lk_req_ready`` rises within 8 cycles after it is sampled high.
 
-The clock insertion below was measured on the routed layouts of release 1.2
-(the clean build of 8a6c1e6; release 1.2.1's ECO touches no clock net) with
+The clock insertion below was measured on the routed layouts of release 1.3
+(the clean build of 6863c25) with
 the hand-off SPEF, in one session for each corner, with the 5% derate early
 and late, by the sessions that write the hand-off SDC (``make handoff``, whose
 SDC files repeat these figures in their header). The mean counts only the
 level's own registers, so the top's leaves out the registers inside the
 banks. The reference register is the one the port delays count from, and its
-arrival is given early and late. Release 1.1's top had a mean of 357.9 ps at
-SS and 246.0 ps at FF, and release 1.0's 408.6 and 277.7 ps from its west pin.
+arrival is given early and late. Release 1.2's top had a mean of 363.9 ps at
+SS and 249.0 ps at FF, release 1.1's 357.9 and 246.0 ps, and release 1.0's
+408.6 and 277.7 ps from its west pin.
 
 ===========  ======  ============  ======================================================  ===============
 Level        Corner  Mean arrival  Reference register (clock pin ``CLK``)                   Early / late
 ===========  ======  ============  ======================================================  ===============
-thermal_ctx  SS      363.9 ps      ``u_merge.g_bank[3].g_entry[4].stored[0]$_DFF_P_``       334.6 / 393.2
-thermal_ctx  FF      249.0 ps      ``u_front.g_queue[2].g_entry[1].stored[35]$_DFF_P_``     231.6 / 266.4
+thermal_ctx  SS      359.6 ps      ``u_merge.g_bank[6].g_entry[3].stored[42]$_DFF_P_``      331.1 / 388.2
+thermal_ctx  FF      242.4 ps      ``u_merge.g_bank[7].g_entry[5].stored[9]$_DFF_P_``       224.4 / 260.4
 ctx_bank     SS      189.2 ps      ``u_walker.tag_valid_q[1][4]$_DFF_P_``                   173.0 / 205.3
 ctx_bank     FF      119.5 ps      ``u_port.fill_data_q[47]$_DFF_P_``                       110.4 / 128.6
 ===========  ======  ============  ======================================================  ===============
 
 For example, at SS an ``lk_req_key`` bit launched by a register that sees the
 clock at the block's mean arrival has 400 ps to reach the pin, so it must be
-there about 764 ps after the clock edge reaches ``clk``.
+there about 760 ps after the clock edge reaches ``clk``.
 
 Constraints
 -----------
@@ -188,9 +189,8 @@ Power
 -----
 
 The figures are at the typical corner (TT, 0.7 V, 25 C) on the routed
-layouts of release 1.2 (the clean build of 8a6c1e6), from ``make
-power-figures``. Release 1.2.1 changes two cells' connections at the top and
-was not measured apart. The activity is the testbench's sustained workload
+layouts of release 1.3 (the clean build of 6863c25), from ``make
+power-figures``. The activity is the testbench's sustained workload
 (``+test=workload``, seed 1) simulated on the routed netlists, with every pin
 annotated from its dump. Full load is the window from 13,918.5 to
 15,518.5 ns (1,600 cycles of hits with 25% misses, ``lk_req_valid`` held
@@ -202,20 +202,23 @@ Power (mW)             Standard cells        SRAMs (estimate)
 ---------------------  --------------------  ----------------------
 Part                   Idle      Full load   Idle        Full load
 =====================  ========  ==========  ==========  ==========
-one bank (mean of 8)   0.419     8.911       0.644       14.169
-top's own cells        3.626     7.378       --          --
-whole block            6.975     78.667      5.156       113.354
+one bank (mean of 8)   0.419     8.907       0.644       14.169
+top's own cells        3.800     8.124       --          --
+whole block            7.149     79.379      5.156       113.354
 =====================  ========  ==========  ==========  ==========
 
 The idle figure is the card's idle rating. In it every one of the 128 clock
-gates of the banks is closed, and 130 of the top's 133 (gates and their
-copies). The three that stay open are the output registers' gates of the
-response merge and of the AXI read port (with its copy), whose enable is 1
-whenever the output register is empty. The standard cells' idle power is
-8.9% of their full-load power, against the specification's 15%. Leakage is
-0.92 mW of the idle figure at TT, the spares' included, and was not computed
-at SS. Release 1.1 drew 6.816 mW at idle and 79.731 mW at full load, and its
-top's own cells 3.552 and 7.254 mW. Release 1.0 drew 7.784 and 80.343 mW.
+gates of the banks is closed, and 190 of the top's 194 (gates and their
+copies). The four that stay open are the output registers' gates of the
+response merge and of the AXI read port, each with one copy, whose enable is
+1 whenever the output register is empty. The standard cells' idle power is
+9.0% of their full-load power, against the specification's 15%. Leakage is
+0.96 mW of the idle figure at TT, the spares' included, and was not computed
+at SS. Release 1.2 drew 6.975 mW at idle and 78.667 mW at full load, and its
+top's own cells 3.626 and 7.378 mW; release 1.1 drew 6.816 and 79.731 mW,
+and release 1.0 7.784 and 80.343 mW. The top's own cells draw more in
+release 1.3 because its tree has more buffers at the lower placement density
+and the spine's planned repeaters switch with the buses they carry.
 
 The SRAM figures are estimates. The SRAM views charge a flat energy on each
 clock edge whatever the enables do, so the SRAM columns follow the SRAMs'
@@ -227,7 +230,8 @@ Spare cells and release 1.2.1
 -----------------------------
 
 From release 1.2 both levels carry spare cells for metal-only fixes: 39
-groups in each bank and 50 in the top's spine, each of two INVx2, a BUFx2,
+groups in each bank and 50 in the top's spine in release 1.2 (52 in release
+1.3), each of two INVx2, a BUFx2,
 two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1, a DFFHQNx1 and an
 HB1xp67, with a TIELO that holds every input low. Their outputs are open and
 their names begin with ``spare_``, so they appear in the routed netlists, the
@@ -246,7 +250,8 @@ FF across the tables and whose hold eases as much, and by at most 3.4 ps in
 those of ``m_axi_araddr``, ``m_axi_rid`` and ``m_axi_rdata``. Releases 1.2 and
 1.2.1 build from commit 8a6c1e6, whose ``make eco-views`` writes release
 1.2.1's views. The RTL now holds the change, so EXOKAY is an error in every
-later release.
+later release. Release 1.3 (commit 6863c25) is a new layout of the top on
+the same bank, with new base layers; its views replace release 1.2.1's.
 
 Not analysed
 ------------

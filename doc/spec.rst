@@ -604,19 +604,30 @@ M7, above the 10.4 um channel between ``u_bank5`` and ``u_bank6``. The input
 is driven by a BUFx4 (the port budget's driver, clocks included), which would
 give a 90 ps edge at the end of the 150 um of wire down the channel, against
 the 60 ps clock slew limit. Four rows of 0.27 um (153 sites, 8.262 um wide)
-at the north end of that channel therefore hold the entry buffer, with a tap
-cell at each end of each row. The top's grid reaches them: its M1 and M2
-rails follow the rows, and two of its M5 straps run down the channel.
+in that channel therefore hold the entry buffer, with a tap cell at each end
+of each row. The top's grid reaches them: its M1 and M2 rails follow the
+rows, and two of its M5 straps run down the channel.
+
+Releases 1.1 and 1.2 put the rows at the channel's north end, next to the
+pin, so that the entry buffer drove the whole channel. With the spine's
+repeater stations beside the centre buffer that wire reached the centre's
+input with a 62.0 ps edge at SS (release 1.3 candidate). From release 1.3
+the rows stand halfway down the channel (below y = 242.7 um): the port's
+driver takes the upper 61 um of wire and the entry buffer the lower 93 um,
+with no stage added. The port's net keeps the trunk's double spacing. In the
+release build the edges are 40.7 ps at the entry's input and 34.0 ps at the
+centre's, at SS. Rows 40% of the way down gave 36.3 and 40.4 ps, and the
+halfway place was kept for its timing (the spine plan's runs W and X).
 
 The trunk is an H-tree along the spine, built of BUFx24 (SLVT), with every
-stage driving at most about 95 um of wire apart from the entry. Its nets keep
+stage driving at most about 95 um of wire. Its nets keep
 double spacing. Wider wires are not used, because the router keeps a wider
 wire on M4 to M7 only where the vias under it can be as wide.
 
 =====================  ====================================  ===========================================
 Stage                  Place                                 Drives
 =====================  ====================================  ===========================================
-entry                  channel rows, north end               150 um down the channel to the centre
+entry                  channel rows, halfway down            93 um down the channel to the centre
 centre                 spine middle, die centre              the two middle buffers, 92 um either side
 middle (2)             spine middle, 92 um either side       the half buffer 92 um further out
 half (2)               spine middle, 184 um either side      the column and branch buffers of the two
@@ -671,7 +682,12 @@ The banks' registers are about 160 ps behind the column buffer and the top's
 about 100 ps behind the branch buffer, so the top's branch carries a pad
 chain between the branch buffer and its taps. Its length is set from the
 measured difference after the leaf trees are built, a stage at a time, until
-the top's mean arrival is within 15 ps of the banks' registers at SS.
+the top's mean arrival is within 15 ps of the banks' registers at SS. A pad
+moves every register of the top one level down, and the group balance has
+already taken some to 12 levels, so a pad goes in only where the deepest
+register stays within 12 levels. In release 1.3 the alignment asked for one
+pad, against 19.6 ps of difference at the placement's estimate, and left it
+out: with it, 21 registers stood at 13 levels.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -1030,9 +1046,16 @@ and 665.7 um, counted from the die's middle. The station at 365.7 um stands
 where the clock entry's wire comes down the middle channel to the trunk's
 centre buffer, and in the release 1.3 candidate that wire's slew at the
 buffer reached 62.0 ps, over the 60 ps limit. A working run with the
-stations half a stage east brought it to 60.0 ps at SS, still at the limit,
-so the entry's wire needs more than room (open). A line gets a repeater at every
-station that it passes, but none within 10 um of either end. A bus with sinks
+stations half a stage east brought it to 60.0 ps at SS, still at the limit:
+the wire was 147 um of M7 with 0.6 fF of its 16.5 fF coupled to neighbours,
+so room beside it could not help. Release 1.3 moves the entry buffer halfway
+down the channel instead (Clock entry and trunk). A line gets a repeater at every
+station that it passes, but none within 10 um of either end, and its
+stations reach 20 um past its farthest sinks, so that those too can hang on
+a station just past them. Before that rule, column 3's configuration pins,
+2.7 um before the station at 665.7 um, hung on the station at 515.7 um
+through 229 um of wire, and ``u_bank7/cfg_base[41]`` reached 319.9 ps of
+slew at SS against the bank's limit of 319.7 ps. A bus with sinks
 along its way is a trunk, and each sink hangs on the last station before it,
 or on a station up to 20 um past it, which then drives only a short leg. The
 fill bus therefore runs from the AXI unit as one trunk through the stations,
@@ -1061,13 +1084,14 @@ density of 0.35.
 Stations             65.7    215.7  365.7  515.7  665.7  beside a  taps  All
                                                           source
 ===================  ======  =====  =====  =====  =====  ========  ====  =====
-repeaters            92      881    1,134  962    663    1,022     88    4,842
+repeaters            96      885    1,211  974    715    1,026     88    4,995
 ===================  ======  =====  =====  =====  =====  ========  ====  =====
 
 By class the plan builds 2,170 repeaters on the fill bus (88 of them taps),
-1,053 on the responses, 710 on the read requests, 524 on the scan
-feedthroughs, 240 on the lookup requests, 138 on the configuration bus and 7
-on the credits. The request credits and the resets reach their banks within
+1,133 on the responses, 720 on the read requests, 536 on the scan
+feedthroughs, 242 on the lookup requests, 184 on the configuration bus and
+10 on the credits. The first build of the plan, before a line's stations
+reached past its farthest sinks (Stations), had 4,842. The request credits and the resets reach their banks within
 60 um of their sources and need none.
 
 Timing against the budget
@@ -1080,35 +1104,37 @@ version 2:
 ====================  =================  =========
 Interface             Worst (ps)         Version 2
 ====================  =================  =========
-request (in)          364.6, u_bank3     630
-request credit (out)  227.6, u_bank3     440
-response (out)        521.4, u_bank3     590
-response credit (in)  348.1, u_bank7     610
-read request (out)    536.8, u_bank0     580
-read credit (in)      408.9, u_bank4     570
-fill (in)             576.3, u_bank4     640
-configuration (in)    535.0, u_bank7     640
-reset (in)            218.9, u_bank6     480
-scan in (in)          678.4, u_bank5     690
-scan out (out)        655.0, u_bank5     680
+request (in)          384.9, u_bank3     630
+request credit (out)  224.7, u_bank7     440
+response (out)        516.4, u_bank7     590
+response credit (in)  335.7, u_bank7     610
+read request (out)    487.9, u_bank4     580
+read credit (in)      379.9, u_bank4     570
+fill (in)             582.6, u_bank4     640
+configuration (in)    522.4, u_bank7     640
+reset (in)            170.1, u_bank7     480
+scan in (in)          658.7, u_bank5     690
+scan out (out)        676.2, u_bank5     680
 ====================  =================  =========
 
-The scan inputs keep the least margin, 11.6 ps, with no threshold swap after
-routing; release 1.2 held them at 678.1 ps with one. Between layouts built
-with the same settings these figures moved by up to 20 ps, so the scan ports
-stay the interfaces to watch. The record of the release 1.3 candidate
-(``runs/release_1.3_candidate.rst``) gives the sign-off figures.
+These are release 1.3's figures. The scan outputs keep the least margin,
+3.8 ps, with no threshold swap on the scan feedthroughs after routing; in
+the release 1.3 candidate the scan inputs kept 11.6 ps and the scan outputs
+25 ps, and release 1.2 held the scan inputs at 678.1 ps with a swap.
+Between layouts built with the same settings these figures moved by up to
+20 ps, so the scan ports stay the interfaces to watch. The release record
+(``runs/release_1.3.rst``) gives the sign-off figures.
 
 Count and what is left to repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan's count is its 4,842 repeaters and the repair that it leaves: in
+The plan's count is its 4,995 repeaters and the repair that it leaves: in
 release 1.2 the nets outside the classes took 2,405 of the repair's buffers
 and inverters (1,065 and 1,340), and the classes 10,577. The plan's count is
-therefore 7,247, and the release's ceiling for the planned repeaters and the
-setup repair's buffers and inverters together is that count plus 10%, 7,972.
-Release 1.3 has 4,842 and 2,719 (1,684 buffers and 1,035 inverters), 7,561
-in all.
+therefore 7,400, and the release's ceiling for the planned repeaters and the
+setup repair's buffers and inverters together is that count plus 10%, 8,140.
+The plan's first count, 4,842 repeaters, set 7,972. Release 1.3 has 4,995
+and 2,722 (1,619 buffers and 1,103 inverters), 7,717 in all, within both.
 
 The layout's repair keeps everything else: the nets inside each unit, the
 first net of every line from its source to the first repeater, the lookup
@@ -1121,6 +1147,15 @@ drives dont_touch, so that no repair sizes, removes or buffers them, and
 gives that net its class's layer range, which the global and detailed
 routers follow. ``make clock-report`` counts the planned repeaters apart
 from the repair's cells.
+
+Since no repair reaches them, their slew is the plan's own. On the
+extracted wires a 150 um fill stage with its legs to the pins reached
+324 ps at the next repeater's input, over the cells' limit of 320 ps. After
+routing, the stage that repairs setup by threshold swaps also takes every
+planned repeater whose wire leaves one of its sinks an edge over 280 ps at
+SS, on the flow's own extraction, to SLVT, which keeps its footprint and its
+wires. In release 1.3 four fill repeaters at 365.7 um went to SLVT (281.9 to
+311.2 ps on the flow's extraction), and sign-off's electrical check passes.
 
 
 Spare cells and ECOs
