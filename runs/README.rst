@@ -38,6 +38,7 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_eco``      8a6c1e6    sign-off     +25.9     0         +3.9      --         0      5,558
 ``thermal_ctx_spine``    work tree  sign-off*    +43.2     0         +9.6      19         0      5,470
 ``thermal_ctx_1.3rc``    04f4d17    sign-off     +43.2     0         +9.6      19         0      5,470
+``thermal_ctx_1.3``      6863c25    sign-off     +46.6     0         +7.4      31         0      5,533
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -92,7 +93,10 @@ sign-off's slack and electrical checks alone; pictures
 ``thermal_ctx_route_10.png`` and ``thermal_ctx_spine_1.3.png``), and
 ``release_1.3_candidate.rst`` the release run of 04f4d17 (run
 ``thermal_ctx_1.3rc``), which failed the project's clock-slew check and was
-not released.
+not released. ``release_1.3.rst`` is the release run of release 1.3 at
+6863c25 (run ``thermal_ctx_1.3``, run AB of ``spine_1.3.rst``, pictures
+``thermal_ctx_route_11.png`` and ``thermal_ctx_spine_11.png``), and
+``top_clock_1.3.rst`` its top's clock report.
 
 The RTL freeze, with the reasons for the last RTL changes, is in
 ``rtl_freeze.rst``.

@@ -1,6 +1,9 @@
-.. The runs below were made on the working tree between commits 1bc9aae and
-.. the commit that lands the spine script; each run is a full build of the top
-.. from synthesis, at 8 threads, on release 1.2's bank views.
+.. Runs A to V were made on the working tree between commits 1bc9aae and
+.. the commit that lands the spine script; each is a full build of the top
+.. from synthesis, at 8 threads, on release 1.2's bank views. Runs W and X
+.. were made with the flow of 5d344c7, runs Y and Z with that of 15175b5
+.. (Y with the alignment moved in a working copy), and runs AA and AB with
+.. that of bad656d (AA before the slew step), at 8 threads.
 
 Spine wires, release 1.3
 ========================
@@ -67,9 +70,37 @@ U     spares' margin for later moves 8 um instead  4,842      --            33 m
 V     setup repair behind the tree moves no cell   4,842      19            routed +34.6 / +10.0; all ports within
                                                                             (scan_in 678, scan_out 655); area 5,469.7;
                                                                             spare check passes (55 groups)
+W     clock entry rows 40% of the way down the     4,850      27            routed +39.2 / +9.0; clock slew 54.3 ps
+      middle channel; the port's net on the                                 (entry's input 36.3, centre's 40.4); flat
+      trunk's spacing                                                       +12.6 / +7.3 (rst_n); scan_in 688
+X     the same rows halfway down                   4,845      36            routed +49.0 / +9.4; clock slew 55.1 ps
+                                                                            (entry's input 40.7, centre's 34.3); flat
+                                                                            +53.8 / +5.8; scan_out 665; but 21
+                                                                            registers at 13 levels (one alignment pad)
+Y     X, with the alignment's pads put in before   4,845      48            routed +16.2 / +8.6; 12 levels; flat +15.9 /
+      the group balance                                                     +4.5; read 567.1 of 580
+Z     X, with pads only where the deepest          4,845      34            routed +35.0 / +9.3; 12 levels, no pad;
+      register stays within 12 levels                                       clock slew 58.3 ps; flat +22.2 / +6.2;
+                                                                            scan_out 651.2 of 680; sign-off +24.3 /
+                                                                            +8.1 (rst_n), electrical fails at
+                                                                            ``u_bank7/cfg_base[41]``, 319.9 of 319.7 ps
+AA    a line's stations reach 20 um past its       4,995      31            routed +45.1 / +7.9; flat +44.3 / +4.7; clock
+      farthest sinks                                                        slew 55.2 ps; sign-off +46.6 / +7.4, electrical
+                                                                            fails at a fill repeater's input, 323.6 of
+                                                                            320 ps
+AB    AA, with planned repeaters over 280 ps of    4,995      31            four fill repeaters to SLVT; sign-off's
+      slew at a sink to SLVT after routing                                  electrical and slack checks pass, +46.6 /
+                                                                            +7.4; flat +44.3 / +4.7; scan_out 676.2 of
+                                                                            680
 ====  ===========================================  =========  ============  ==============================================
 
-Run V is what release 1.3 builds (``runs/release_1.3.rst``).
+Run V was the release 1.3 candidate at 04f4d17
+(``runs/release_1.3_candidate.rst``). Run AB is what release 1.3 builds
+(``runs/release_1.3.rst``). Runs W to AA started from the floorplan on run
+V's synthesis and bank views, and run AB from AA's routed database; their
+own clock-slew and flat-timing checks ran on the routed tops, and sign-off's
+record run (Z) or its electrical and slack checks alone (AA, AB) on the
+final layouts. Runs X to Z differ only in the clock alignment.
 
 What decided each step
 ----------------------
@@ -128,6 +159,56 @@ spares past 2% of the cells, so the repair behind the tree now moves no
 cell (run V), and every register stays within reach. Between runs with the same settings but a different layout, single
 figures moved by up to 20 ps (scan_out 674 to 690 ps), so each change was
 judged on its cause in the paths and not on one figure.
+
+The candidate, run V, failed the project's clock-slew check at the input of
+the trunk's centre buffer: 62.0 ps at SS against 60 ps. The entry buffer
+stood at the channel's north end and drove 152 um of wire, 147 um of it on
+M7, to the centre buffer; its own output edge was 17.3 ps, and 0.6 fF of the
+net's 16.5 fF was coupled to neighbours, so more room beside the wire could
+not help, and moving the stations half a stage east (a working run) gave
+60.0 ps. A repeater in the channel would add a thirteenth level. The entry's
+rows therefore moved down the channel, so that the port's driver takes the
+upper part of the wire (runs W and X): both edges then stayed within 41 ps.
+Run W's flat setup was 12.6 ps, on ``rst_n`` into the lookup port's ready
+register through a chain of the repair's inverters and two BUFx2 slew
+buffers at 93 and 107 ps of edge; the reset is a class that the plan leaves
+to repair. Run X's worst flat setup path is an AXI read data input
+(+53.8 ps), so the halfway place was kept. Each layout's repair differs, so
+the two runs' flat figures do not rest on the entry's place alone.
+
+Run X's tree reached 13 levels. The group balance takes gated groups up to
+12 levels, and then the alignment measured the top's registers 19.6 ps
+before the banks' at the placement's estimate and put a 30 ps pad in every
+column's branch, which moved every register of the top one level down. The
+alignment took no account of levels. Putting the pads in before the group
+balance (run Y) kept 12 levels, but flat setup came to +15.9 ps, on
+``m_axi_arready`` into a copy of the AXI output gate. Run Z leaves a pad out when it would take the deepest
+register past 12 levels, and says so in the tree's log; the top's registers
+then stand about 20 ps before the banks' at the placement's estimate, and
+flat setup is +22.2 ps, from the AXI unit's page register to an
+``m_axi_araddr`` output.
+
+Run Z failed sign-off's electrical check by 0.2 ps: ``u_bank7/cfg_base[41]``
+took 319.9 ps of slew against the bank's 319.7 ps. A line's stations
+stopped at its farthest sink, so column 3's configuration pins, 2.7 um
+before the station at 665.7 um, hung on the BUFx4f at 515.7 um through
+229 um of wire and 38 fF. The plan's rule that a sink hangs on a station up
+to 20 um past it held everywhere but at a line's far end; with the stations
+reaching that far (run AA) the plan has 153 repeaters more. Its sign-off
+setup, +24.3 ps, was on ``rst_n`` into a copy of the AXI output gate, the
+path that the candidate's flat setup found (the reset's inverted net has
+173 sinks along the spine and stays with the repair).
+
+Run AA failed the same check at a planned repeater's input: a 150 um fill
+stage from 365.7 um with its legs to column 1's pins, 245 um of wire and
+57 fF, reached 323.6 ps against the cell's 320 ps. The planned repeaters are
+dont_touch, so no repair mends their slew; on sign-off's extraction the
+fifteen worst repeater inputs of run AA lay between 253 and 324 ps, ten of
+them on the fill bus. Run AB adds a step to
+the threshold swaps after routing: a planned repeater whose wire leaves a
+sink over 280 ps at SS on the flow's extraction (which read 311.2 ps where
+sign-off read 323.6) goes to SLVT, which keeps its footprint and wires.
+Four fill repeaters at 365.7 um did.
 
 Lines from the reports
 ----------------------
