@@ -40,7 +40,15 @@ own checks                            every check passes                        
 hand-off, power figures               built                                                   125 s
 DRC, seeds 25 and 26                  PASS, 3 of 3 items each                                 6,131 and
                                                                                               6,110 s
+CI steps at 3add7db, fresh clone      6 passed, 0 failed (see below)                          --
 ====================================  ======================================================  ==========
+
+The CI steps (``make test``) ran in a fresh clone of 3add7db, whose flow,
+RTL and constraints are 6863c25's, with an empty ``HOME``. A first run under
+a cleared environment lacked the kit's path, so its three layout and proof
+steps stopped at synthesis; they passed when run again in the same clone
+with the machine's environment. The lock, the function checks of both levels
+with coverage and mutants passed in the first run.
 
 From the logs::
 
