@@ -30,6 +30,7 @@ module bank_lookup
   // admission
   input  logic                 rsp_admit_ok,
   input  logic                 missq_admit_ok,
+  input  logic                 outcome_waiting,
   output logic [1:0]           inflight,
 
   // fill install
@@ -70,8 +71,26 @@ module bank_lookup
   localparam int WORD_W = 128;
 
   // arbitration: fill install, then replay, then new request
+  logic head_hold_q;
+
   assign replay_take = ~fill_pending & replay_valid & rsp_admit_ok;
-  assign head_take = ~fill_pending & ~replay_valid & head_valid & rsp_admit_ok & missq_admit_ok;
+  assign head_take = ~fill_pending & ~replay_valid & head_valid & rsp_admit_ok & missq_admit_ok & ~head_hold_q;
+
+  // A walk outcome that new requests have passed HOLD_AFTER times holds the
+  // next ones in the FIFO until an outcome enters the response path, so that
+  // a stream of hits cannot keep the response queue too full for it.
+  localparam int HOLD_AFTER = BANK_OUTCOME_PASSES;
+  logic [$clog2(HOLD_AFTER)-1:0] passed_q;
+
+  always_ff @(posedge clk) begin
+    if (reset | ~outcome_waiting) begin
+      passed_q <= '0;
+      head_hold_q <= 1'b0;
+    end else if (head_take) begin
+      passed_q <= passed_q + 1'b1;
+      head_hold_q <= (passed_q == ($clog2(HOLD_AFTER))'(HOLD_AFTER - 1));
+    end
+  end
 
   logic                 next_valid;
   logic                 next_invalidate;

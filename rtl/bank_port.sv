@@ -30,7 +30,7 @@ module bank_port
   input  logic                 ar_credit,
   input  logic                 fill_valid,
   input  logic [WALK_ID_W-1:0] fill_walk,
-  input  logic [1:0]           fill_resp,
+  input  logic                 fill_resp,
   input  logic [BEAT_W-1:0]    fill_data,
   input  logic [ADDR_W-1:0]    cfg_base,
   input  logic [2:0]           cfg_chain_limit,
@@ -234,7 +234,7 @@ module bank_port
 
   always_ff @(posedge fill_clk) begin
     fill_walk_q <= fill_walk;
-    fill_error_q <= fill_resp[1];
+    fill_error_q <= fill_resp;
     fill_data_q <= fill_data;
   end
 

@@ -58,6 +58,7 @@ module bank_walker
   output logic [STATUS_W-1:0]  walk_status,
   output logic [FRAME_W-1:0]   walk_frame,
   output logic [FLAGS_W-1:0]   walk_flags,
+  output logic                 outcome_waiting,
 
   // read requests
   input  logic                 read_credit_ok,
@@ -330,6 +331,7 @@ module bank_walker
 
   assign walk_push = (sendable != '0) & walk_push_ok;
   assign send_here = walk_push_ok ? send_grant : '0;
+  assign outcome_waiting = (sendable != '0) & ~walk_push;
 
   always_comb begin
     walk_tag = '0;

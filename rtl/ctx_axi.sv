@@ -31,7 +31,7 @@ module ctx_axi
 
   output logic [NUM_BANKS-1:0]                fill_valid,
   output logic [WALK_ID_W-1:0]                fill_walk,
-  output logic [1:0]                          fill_resp,
+  output logic                                fill_resp,
   output logic [BEAT_W-1:0]                   fill_data
 );
 
@@ -170,12 +170,13 @@ module ctx_axi
     .gated_clk (fill_clk)
   );
 
-  // EXOKAY goes on to the banks as DECERR. The block issues only normal
-  // reads, so an exclusive-okay answer comes from a faulty subordinate.
+  // fill_resp is the banks' error flag: SLVERR, DECERR and EXOKAY set it. The
+  // block issues only normal reads, so an exclusive-okay answer comes from a
+  // faulty subordinate.
   always_ff @(posedge fill_clk) begin
     fill_data <= m_axi_rdata;
     fill_walk <= m_axi_rid[WALK_ID_W-1:0];
-    fill_resp <= {m_axi_rresp[1] | m_axi_rresp[0], m_axi_rresp[0]};
+    fill_resp <= m_axi_rresp[1] | m_axi_rresp[0];
   end
 
   always_ff @(posedge clk) begin

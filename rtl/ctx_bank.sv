@@ -34,7 +34,7 @@ module ctx_bank
 
   input  logic                   fill_valid,
   input  logic [WALK_ID_W-1:0]   fill_walk,
-  input  logic [1:0]             fill_resp,
+  input  logic                   fill_resp,
   input  logic [BEAT_W-1:0]      fill_data,
 
   input  logic [ADDR_W-1:0]      cfg_base,
@@ -84,6 +84,7 @@ module ctx_bank
   logic [1:0]           inflight;
   logic                 rsp_admit_ok;
   logic                 missq_admit_ok;
+  logic                 outcome_waiting;
 
   // valid bits
   logic [SET_W-1:0]     valid_index;
@@ -216,6 +217,7 @@ module ctx_bank
     .replay_take   (replay_take),
     .rsp_admit_ok  (rsp_admit_ok),
     .missq_admit_ok(missq_admit_ok),
+    .outcome_waiting(outcome_waiting),
     .inflight      (inflight),
     .fill_pending  (fill_pending),
     .install       (install),
@@ -291,6 +293,7 @@ module ctx_bank
     .walk_status   (walk_status),
     .walk_frame    (walk_frame),
     .walk_flags    (walk_flags),
+    .outcome_waiting(outcome_waiting),
     .read_credit_ok(read_credit_ok),
     .read_issue    (read_issue),
     .read_valid    (read_valid),

@@ -69,6 +69,8 @@ package ctx_pkg;
   localparam int BANK_MISS_QUEUE = 8;
   localparam int BANK_TAG_WAITERS = 4;
   localparam int BANK_KEYED_WAITERS = 2;
+  // new requests that may pass a waiting walk outcome before the bank holds them
+  localparam int BANK_OUTCOME_PASSES = 8;
 
   // second hash stage, a bijection on 28 bits
   function automatic logic [KEY_W-1:0] hash_mix(input logic [KEY_W-1:0] m);

@@ -76,7 +76,7 @@ module thermal_ctx
   logic [NUM_BANKS-1:0]                ar_credit;
   logic [NUM_BANKS-1:0]                fill_valid;
   logic [WALK_ID_W-1:0]                fill_walk;
-  logic [1:0]                          fill_resp;
+  logic                                fill_resp;
   logic [BEAT_W-1:0]                   fill_data;
   logic [ADDR_W-1:0]                   cfg_base;
   logic [2:0]                          cfg_chain_limit;

@@ -157,13 +157,6 @@ sdc = ["constraints/ctx_bank/func.sdc"]
 name = "shift"
 sdc = ["constraints/ctx_bank/shift.sdc"]
 
-# RRESP's low bit only tells OKAY from EXOKAY, both of which are a success,
-# so the bank keeps bit 1 alone as its error bit.
-[[allow]]
-what = "unread_input"
-names = ["fill_resp[0]"]
-reason = "a read is in error exactly when RRESP bit 1 is set (SLVERR, DECERR)"
-
 [[macro]]
 name = "fakeram_256x128"
 

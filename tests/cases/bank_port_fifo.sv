@@ -26,7 +26,7 @@ module bank_port_fifo
   input  logic                 ar_credit,
   input  logic                 fill_valid,
   input  logic [WALK_ID_W-1:0] fill_walk,
-  input  logic [1:0]           fill_resp,
+  input  logic                 fill_resp,
   input  logic [BEAT_W-1:0]    fill_data,
   input  logic [ADDR_W-1:0]    cfg_base,
   input  logic [2:0]           cfg_chain_limit,

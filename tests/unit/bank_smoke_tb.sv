@@ -41,7 +41,7 @@ module bank_smoke_tb;
   logic                   ar_credit;
   logic                   fill_valid;
   logic [WALK_ID_W-1:0]   fill_walk;
-  logic [1:0]             fill_resp;
+  logic                   fill_resp;
   logic [BEAT_W-1:0]      fill_data;
   logic [ADDR_W-1:0]      cfg_base;
   logic [2:0]             cfg_chain_limit;
@@ -354,12 +354,10 @@ module bank_smoke_tb;
         fill_valid <= 1'b1;
         fill_walk <= WALK_ID_W'(pick);
         fill_data <= memory.exists(read_address[pick]) ? memory[read_address[pick]] : '0;
-        fill_resp <= 2'd0;
+        fill_resp <= 1'b0;
         if (error_once.exists(read_address[pick]) && error_once[read_address[pick]] > 0) begin
           error_once[read_address[pick]]--;
-          fill_resp <= 2'd2 + 2'($urandom_range(1));
-        end else begin
-          fill_resp <= 2'($urandom_range(1));
+          fill_resp <= 1'b1;
         end
       end
 

@@ -316,7 +316,7 @@ module top_smoke_tb;
   logic [55:0] ar_last;
   logic        fill_due = 1'b0;
   logic [7:0]  fill_id;
-  logic [1:0]  fill_resp;
+  logic        fill_resp;
   logic [BEAT_W-1:0] fill_beat;
   int unsigned ar_count = 0;
   int unsigned beat_count = 0;
@@ -368,7 +368,7 @@ module top_smoke_tb;
     end
     fill_due <= rst_n && m_axi_rvalid && m_axi_rready;
     fill_id <= m_axi_rid;
-    fill_resp <= m_axi_rresp;
+    fill_resp <= m_axi_rresp[1] | m_axi_rresp[0];
     fill_beat <= m_axi_rdata;
     if (rst_n && m_axi_rvalid && !m_axi_rready) fail("beat refused");
 
