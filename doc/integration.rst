@@ -175,6 +175,10 @@ scan_in      ``scan_en``, ``scan_in``                    600 / 0     690 / -10
 scan_out     ``scan_out``                                600 / 0     680 / -10
 ===========  ==========================================  ==========  ==========
 
+``scan_en`` is held at 0 in functional mode, so its budget is timed in shift
+mode alone, where it is 2,690 / -10 ps at the bank and 2,000 / 0 ps at the
+top's pin, to the scan flops' SE pins and the clock gates' test enables.
+
 Scan
 ----
 

@@ -5,9 +5,6 @@ source /opt/signoff/sdc.tcl
 # shift clock, 100 MHz
 create_clock -name clk -period 10000 [get_ports clk]
 
-# scan_en is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 # The scan ports run straight to the top's own pins, so every port gets the top's
 # 2000 ps shift budget on top of its functional budget.
 set shift_extra_ps 2000

@@ -17,8 +17,9 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     # scan_en is held low in functional mode
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # The enable only has to settle within a shift cycle, which shift mode
-    # times at 10 ns, so the flow drops its setup checks at this clock.
+    # The enable only has to settle within a shift cycle. Shift mode times it
+    # with the 2 ns shift budget at 10 ns, so the flow drops its setup checks
+    # at this clock and keeps its hold checks.
     set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -10,9 +10,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # clock tree slew, every corner
 set_max_transition 60 -clock_path [get_clocks clk]
 
-# scan_en is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
