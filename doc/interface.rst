@@ -163,7 +163,9 @@ chain limit     3           4        0 to 4     SET_CHAIN_LIMIT
 Every configuration write, INVALIDATE_ALL and FENCE drains the block first.
 ``lk_req_ready`` falls, the block waits until the response of every earlier
 packet has left on ``lk_rsp``, then it acts and answers DONE with the packet's
-tag. After that it takes packets again.
+tag. After that it takes packets again. ``lk_req_ready`` is 0 from the edge
+that takes the drain packet until its DONE has been made, so no packet follows
+it in.
 
 A SET_SIZE whose key[4:0] is outside 3 to 24, or a SET_CHAIN_LIMIT whose
 key[2:0] is above 4, drains in the same way, changes nothing, clears nothing
@@ -350,16 +352,22 @@ is full, the whole port stops, and packets for every other bank wait behind it
 (a head-of-line stall). Packets already in the hash stages and the one taken
 in the cycle when ready falls are kept. None is lost or answered twice.
 
-A bank stops taking requests from its queue in two cases. The first is when
+A bank stops taking requests from its queue in three cases. The first is when
 its queued misses, its lookups of other keys waiting for a bucket being
 fetched (see Misses of another key in the same bucket) and the requests in its
 pipeline together reach the 8 entries of its miss queue. The waiting lookups
 count because each keeps a miss queue entry in reserve for its second look.
 The second is when its response path is full. The response path fills when
 the host holds ``lk_rsp_ready`` low or when other banks' responses take the
-output. Misses that cannot join a read already in progress or start their own
-wait in the bank's miss queue, so hits of that bank keep flowing until the
-miss queue fills.
+output. The third is when the answer of a read (a walk outcome) has waited
+while 8 newer requests of its bank were taken. The bank then takes no request
+until that answer has entered its response path, which it does as soon as the
+path has room. So an answer that a read has found
+is overtaken by at most 8 newer requests of its bank, and it leaves the block
+a bounded time after its beat, as long as the host keeps taking responses.
+Misses that cannot join a read already in progress or start their own wait in
+the bank's miss queue, so hits of that bank keep flowing until the miss queue
+fills.
 
 For example, a new hot key that is not cached and is taken once every few
 cycles is held as one read with up to four lookups of the same key waiting on
@@ -399,9 +407,13 @@ same answer whether it waits on the read or hits the newly cached copy.
 
 Here are three examples. First, a read has found K with frame F1, but the HIT
 waits inside the bank because its response path is full. The host changes the
-entry to F2 and sends INVALIDATE_KEY(K). The waiting HIT is thrown away and the
+entry to F2 and sends INVALIDATE_KEY(K). If the INVALIDATE_KEY reaches the
+bank's compare stage while the HIT still waits, the HIT is thrown away and the
 chain is read again, so the response leaves after the DONE and carries F2.
-A LOOKUP of K taken after the DONE also gets F2 and never the thrown-away HIT.
+Once 8 newer requests of the bank have passed the waiting HIT, the bank holds
+the INVALIDATE_KEY back until the HIT has entered the response path, and the
+HIT then leaves before the DONE with F1 (see Flow control). A LOOKUP of K
+taken after the DONE gets F2 and never a thrown-away HIT.
 Second, a lookup of K waits in the miss queue after a cached bucket showed a
 valid link. If INVALIDATE_KEY(K) comes before it leaves the queue, it starts
 again from the primary bucket and never follows the link it saw before.
@@ -410,7 +422,10 @@ reading A. The host relinks b to a copy A2, sends INVALIDATE_KEY(K) and frees
 A when the DONE arrives. The lookup reads b again and then A2, and never A.
 
 Misses of one key. Lookups of one key that miss while a read of its chain is
-in progress wait on that read and are answered from it. With a read of the
+in progress wait on that read and are answered from it. With no other traffic,
+a lookup taken at least 3 cycles before the read's beat waits on that read.
+One taken later, or held in the block behind other packets, may read an
+overflow bucket of the chain again. With a read of the
 primary bucket in progress, a second lookup of the key issues no read of its
 own. The same holds for a key found in an overflow bucket, where repeated
 lookups share one read of each bucket of the chain. Up to four lookups can

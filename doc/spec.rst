@@ -40,8 +40,9 @@ hit_latency_cycles         one hit with no other traffic, counted as under Pipel
 lookups_per_cycle          lower of two all-hit streams with ``lk_req_valid`` held high,
                            one of random keys and one of a single key
 misses_per_rtt             misses completed per 400 cycles in the steady state of an
-                           all-miss stream of random keys, host round trip 400 cycles
-                           from AR transfer to beat, returns reordered
+                           all-miss stream of random keys, each read due 384 to 416 cycles
+                           after its AR transfer, drawn uniformly, and one beat a cycle
+                           picked at random among those due
 walks                      ``WALKS``
 =========================  =================================================================
 
@@ -171,7 +172,10 @@ Every output is a flop, and every input is captured in a flop of
 Port              Dir   Width  Description
 ================  ====  =====  ===================================================================
 clk               in    1      clock, pin at the middle of the port edge
-rst_n             in    1      the top's pipelined reset, synchronous, active low
+rst_n             in    1      the top's pipelined reset, synchronous, active low. The valid
+                               outputs and credit pulses are 0 from the first edge that samples
+                               it low, and a request is taken at the first edge that samples it
+                               high
 scan_en           in    1      scan shift enable, also the test enable of every clock gate
 scan_in           in    14     chain inputs
 scan_out          out   14     chain outputs
@@ -197,7 +201,7 @@ ar_credit         in    1      pulse, one of the top's two AR slots for this ban
                                bank starts with 2)
 fill_valid        in    1      one R beat for this bank
 fill_walk         in    5      RID[4:0]
-fill_resp         in    2      RRESP
+fill_resp         in    1      error flag, which the top sets for SLVERR, DECERR and EXOKAY
 fill_data         in    512    RDATA, shared by all banks
 cfg_base          in    42     table base, static between drains
 cfg_chain_limit   in    3      chain limit, static between drains
@@ -476,6 +480,17 @@ outcome never enter in the same cycle, and the pipeline result goes first. A
 walk outcome enters only if the queue keeps an entry for every request in the
 pipeline and one more for a request taken in the same cycle.
 
+While hits stream in, each entry that a response credit frees could go to a
+new hit, and a waiting outcome would never find its two spare entries. So the
+bank counts the requests that it takes from its FIFO while an outcome waits,
+and after 8 of them it takes no more until an outcome has entered the queue
+(``BANK_OUTCOME_PASSES``). Replays and fills go on, and the requests already in
+the pipeline enter ahead of the outcome. The outcome then enters as soon as the
+top has returned enough response credits for the queue to fall to two entries.
+A walk outcome therefore waits behind at most 8 newer requests. While the
+response path is full and no credit returns, nothing passes the outcome, so an
+INVALIDATE_KEY of its bucket can still reach it in the compare stage.
+
 The DONE of INVALIDATE_KEY enters the queue from the decision stage, one
 cycle after its compare has marked the walks. A walk outcome that entered
 before then was found before the invalidation, and after the mark the walk's
@@ -498,9 +513,10 @@ Keyed waiters hold miss queue entries in reserve, so that a replay always finds
 room. The bank takes a request from its input FIFO only if queued misses,
 stored keyed waiters and requests in the compare and decision stages are
 fewer than 8, and the response queue has an entry for each request in those
-stages and one for the new request. Hits keep flowing while walks are busy, and only these two conditions
-stop the bank taking requests. Its queue in the top then fills, and the lookup
-port stalls as described for ``ctx_front``.
+stages and one for the new request. Hits keep flowing while walks are busy.
+These two conditions and the hold for a waiting walk outcome (Response path)
+are the only ones that stop the bank taking requests. Its queue in the top then
+fills, and the lookup port stalls as described for ``ctx_front``.
 
 
 Protocol model check
@@ -762,8 +778,9 @@ in reset and one out of it.
 Reset clears every control register: the configuration registers go to their
 reset values, every valid bit is cleared, every walk, waiter, queue and FIFO is
 emptied, the credit counters return to 8 request credits, 8 response credits
-and 2 read credits per bank, and the output registers go to 0. Data registers
-behind a valid flag and the SRAM contents are not reset. The ports in reset,
+and 2 read credits per bank, and the top's output registers go to 0. Data
+registers behind a valid flag, the bank's response and read-request fields
+among them, and the SRAM contents are not reset. The ports in reset,
 the packet dropped at the reset edge and the first packet after reset are
 given in the interface document.
 
@@ -1371,33 +1388,12 @@ checks, so the ceiling is twice the touched nets.
 Release 1.2.1
 ~~~~~~~~~~~~~
 
-Release 1.2.1 takes EXOKAY as a read error (Thermal-CTX interface,
-Encodings). The banks read bit 1 of the registered response, ``fill_resp``, as
-their error flag, and the top's AXI unit registers RRESP once for all eight
-banks. The fix therefore
-goes in front of the top's ``fill_resp[1]`` register: its D input takes
-``m_axi_rresp[1]`` OR ``m_axi_rresp[0]`` through a NOR2 and an inverter of
-one spare group, and ``fill_resp[0]`` stays as it is, so EXOKAY reaches the
-banks as DECERR. The patched RTL says the same in the AXI unit.
-
-Two other places were worked through and rejected. In the bank the fix needs
-RRESP bit 0, which the bank's netlist does not keep, so it would take a spare
-flip-flop and a clock for it, the same ECO in all eight places, and a new
-sign-off of the top on the changed views. After the ``fill_resp`` register the
-two gates and their legs add about 98 ps to the fill bus, which keeps about
-32 ps of its budget (Bank port budget, version 2). In front of the register
-the path starts at an AXI input with 450 ps inside the block, the gates and
-their legs add about 67 ps at SS, and hold only gains.
-
-The fix touches five nets: the RRESP bit 1 net, which loses the register and
-gains the NOR2, the RRESP bit 0 net, which gains the NOR2, the NOR2's and the
-inverter's outputs, and the group's tie net. Its ceiling is 10 rerouted nets.
-
-The AXI unit's RTL now holds the change, for release 1.3: ``fill_resp[1]``
-registers ``m_axi_rresp[1] | m_axi_rresp[0]``, and the reference model takes
-any RRESP other than OKAY as an error. A release laid out anew carries the OR
-in synthesized logic, and its spare groups are all free again. Releases 1.2
-and 1.2.1 build from commit 8a6c1e6.
+Release 1.2.1 took an AXI read beat with RRESP = EXOKAY as an error (Thermal-CTX
+interface, Encodings) by an ECO from one spare group of the top, in front of
+the AXI unit's error register. The RTL now holds the change. The AXI unit
+registers ``m_axi_rresp[1] | m_axi_rresp[0]`` once for all eight banks as
+``fill_resp``, the banks' one-bit error flag. Releases 1.2 and 1.2.1 build
+from commit 8a6c1e6, where the ECO's scripts run.
 
 Budgets
 -------
