@@ -243,6 +243,25 @@ $(TOP_OUT)/equiv.ok: $(TOP_OUT)/4_place.def $(TOP_RTL)
 	  2>&1 | tee $(TOP_LOGS)/equiv.log
 	touch $@
 
+# floorplan and scan check of the placed top
+TOP_CHECK = $(TOP_LAYOUT_ENV) $(LAYOUT) scripts/check_floorplan_top.tcl
+TOP_CHECK_INPUTS := scripts/check_floorplan_top.tcl signoff/thermal_ctx.limits.toml $(TOP_LAYOUT_COMMON)
+
+$(TOP_OUT)/check_floorplan.ok: $(TOP_OUT)/4_place.def $(TOP_CHECK_INPUTS)
+	@mkdir -p $(TOP_LOGS)
+	set -o pipefail; DEF_IN=$< $(TOP_CHECK) 2>&1 | tee $(TOP_LOGS)/check_floorplan.log
+	touch $@
+
+# The defects of tests/cases/top_floorplan_defects.tcl must each be reported,
+# and the check must fail.
+top-check-defects: LAYOUT_THREADS := $(TOP_THREADS)
+top-check-defects: $(TOP_OUT)/4_place.def $(TOP_CHECK_INPUTS) tests/cases/top_floorplan_defects.tcl
+	@mkdir -p $(TOP_LOGS)
+	! DEF_IN=$(TOP_OUT)/4_place.def CHECK_DEFECTS=tests/cases/top_floorplan_defects.tcl \
+	  $(TOP_CHECK) > $(TOP_LOGS)/check_defects.log 2>&1
+	test "$$(grep -c '^FAIL' $(TOP_LOGS)/check_defects.log)" -eq "$$(grep -c '^# defect' tests/cases/top_floorplan_defects.tcl)"
+	@echo "the top's floorplan check failed on every defect, as expected"
+
 # constraints and taps of the placed top, by the sign-off command
 top-early: $(TOP_OUT)/4_place.def $(TOP_BANK_VIEW_FILES)
 	signoff run signoff/thermal_ctx.toml --early $(TOP_OUT)/4_place.def --out $(TOP_OUT)/early
@@ -264,6 +283,7 @@ top-signoff: $(TOP_OUT)/thermal_ctx.gds $(TOP_BANK_VIEW_FILES)
 
 .PHONY: top-cts top-route top-final top-gds top-routed-report top-signoff top-bumps
 .PHONY: top-bank-sync top-equiv top-early-synth top-views top-bank-views top-synth top-floorplan top-place top-repair top-report top-early top-ci
+.PHONY: top-check top-check-defects
 top-synth: $(TOP_OUT)/synth/thermal_ctx.v
 top-floorplan: $(TOP_OUT)/2_pdn.def
 top-place: $(TOP_OUT)/4_place.def
@@ -278,4 +298,5 @@ top-final: $(TOP_FINAL).def $(TOP_OUT)/thermal_ctx_routed.png $(TOP_OUT)/thermal
 	$(TOP_OUT)/thermal_ctx_spine.png
 top-gds: $(TOP_OUT)/thermal_ctx.gds
 top-routed-report: $(TOP_OUT)/reports/routed.rpt
-top-ci: top-place top-equiv top-early
+top-check: $(TOP_OUT)/check_floorplan.ok
+top-ci: top-place top-check top-check-defects top-equiv top-early
