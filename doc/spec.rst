@@ -1067,12 +1067,10 @@ stations half a stage east brought it to 60.0 ps at SS, still at the limit:
 the wire was 147 um of M7 with 0.6 fF of its 16.5 fF coupled to neighbours,
 so room beside it could not help. Release 1.3 moves the entry buffer halfway
 down the channel instead (Clock entry and trunk). A line gets a repeater at every
-station that it passes, but none within 10 um of either end, and its
+station that it passes, but none within 10 um of its source, and its
 stations reach 20 um past its farthest sinks, so that those too can hang on
-a station just past them. Before that rule, column 3's configuration pins,
-2.7 um before the station at 665.7 um, hung on the station at 515.7 um
-through 229 um of wire, and ``u_bank7/cfg_base[41]`` reached 319.9 ps of
-slew at SS against the bank's limit of 319.7 ps. A bus with sinks
+a station just past them. A sink left on the station before, up to 150 um
+back, reaches about 320 ps of slew at SS, the banks' input limit. A bus with sinks
 along its way is a trunk, and each sink hangs on the last station before it,
 or on a station up to 20 um past it, which then drives only a short leg. The
 fill bus therefore runs from the AXI unit as one trunk through the stations,

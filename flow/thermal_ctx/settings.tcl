@@ -213,13 +213,9 @@ set spine_register_classes {
 }
 set spine_stage 150
 set spine_end_keep 10
-# A station within 20 um past a sink drives it. Column 2's fill pins stand
-# 1.3 um east of the station at 515.7 um, and hung on the station before,
-# 150 um away, their heavy pins at the far end of its wire took 215 ps.
-# This holds at a line's far end too: column 3's configuration pins stand
-# 2.7 um before the station at 665.7 um, and hung on the station at 515.7 um
-# through 229 um of wire, u_bank7/cfg_base[41] reached 319.9 ps of slew at
-# SS against the bank's limit of 319.7 ps.
+# A station within 20 um past a sink drives it, at a line's far end too,
+# because a sink left on the station before, up to 150 um back, reaches
+# about 320 ps of slew at SS, the banks' input limit.
 set spine_tap_reach 20
 # After routing, a planned repeater whose wire leaves one of its sinks an edge
 # over this at SS goes to SLVT. The cells' and the banks' input limits are

@@ -49,7 +49,8 @@ proc spine_is_bank {iterm} {
 }
 
 # The stations that a line from x0 to x1 passes: grid points strictly
-# between, none closer than spine_end_keep to either end.
+# between, none closer than spine_end_keep to the source at x0. The far end
+# is already the reach past the farthest sink, so it keeps no distance.
 proc spine_stations {x0 x1} {
     set stations {}
     set first [expr {int(ceil((min($x0, $x1) - $::spine_station_origin) / $::spine_stage))}]
@@ -58,7 +59,7 @@ proc spine_stations {x0 x1} {
         if {$x >= max($x0, $x1)} {
             break
         }
-        if {abs($x - $x0) > $::spine_end_keep && abs($x1 - $x) > $::spine_end_keep} {
+        if {abs($x - $x0) > $::spine_end_keep} {
             lappend stations $k
             dict set ::spine_station_x $k $x
         }
