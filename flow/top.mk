@@ -123,7 +123,7 @@ $(TOP_OUT)/7_repair_timing.def: $(TOP_OUT)/6_detail_place.def flow/thermal_ctx/r
 	$(call top_stage,repair_timing,$<)
 
 # clock tree and the repair behind it
-TOP_TREE_COMMON := $(TOP_LAYOUT_COMMON) flow/thermal_ctx/timing.tcl flow/thermal_ctx/budget_guard.tcl flow/thermal_ctx/bank_ports.tcl \
+TOP_TREE_COMMON := $(TOP_LAYOUT_COMMON) flow/thermal_ctx/timing.tcl flow/thermal_ctx/budget_guard.tcl flow/thermal_ctx/input_gates.tcl flow/thermal_ctx/bank_ports.tcl \
 	constraints/ctx_bank/budget_$(BANK_BUDGET).tcl
 
 $(TOP_OUT)/8_cts.def: $(TOP_OUT)/7_repair_timing.def flow/thermal_ctx/cts.tcl flow/thermal_ctx/clock_spine.tcl $(TOP_TREE_COMMON)

@@ -136,14 +136,15 @@ set trunk_rule {-spacing {M4:M7 *2}}
 
 # repair after the tree
 set setup_margin 10
-# Hold is repaired to 12 ps, and to 15 ps on the paths from and to the top's
-# ports (budget_guard.tcl). 20 ps at the ports padded the AXI read ID's way
-# into the late fill-valid registers and left it 17 ps of setup. With 15 ps everywhere, 3,061 scan paths that met
+# Hold is repaired to 12 ps, and to 18 ps on the paths from and to the top's
+# ports (budget_guard.tcl), whose lookup inputs lost 12 ps of hold from the
+# global routes to the extracted wires. 20 ps at the ports padded the AXI read
+# ID's way into the late fill-valid registers and left it 17 ps of setup. With 15 ps everywhere, 3,061 scan paths that met
 # hold took a buffer for the margin alone (release 1.1). With 8 ps the routed
 # top kept 3.9 ps (release 1.2 and the first runs of 1.3), on scan paths
 # between two gated groups of the response merge.
 set hold_margin 12
-set hold_port_margin 15
+set hold_port_margin 18
 # options of the layout tool's own for the repair behind the tree, which its
 # settings file fills in
 set setup_repair_options {}
@@ -167,8 +168,10 @@ set budget_guard_long_inputs {scan_in}
 # top's own at SS with the spares of release 1.2 (421.7 against 394.6 ps), and
 # the AXI output gate's enable from m_axi_arready then missed its setup check
 # by 9.6 ps there while it met it in the top's view. Held to 30 ps more for
-# every input path, the repair left that gate 4 ps short in the top's view.
-set input_setup_margin 30
+# every input path, the repair left that gate 4 ps short in the top's view,
+# and the extracted wires took 11 ps more from the reset to that gate than
+# the global routes, so the margin is 45 ps.
+set input_setup_margin 45
 
 # Repair behind the tree picks no SLVT cell. Setup repair under the port
 # budget's path limits took 2,300 more of them and left the top with 26% SLVT

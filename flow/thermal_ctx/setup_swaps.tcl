@@ -19,6 +19,13 @@ read_sdc_with_tree
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The clock gates enabled from input ports keep the repair stages' margin for
+# flat timing here too, since their paths grew by 10 ps and more from the
+# global routes to the extracted wires.
+source flow/thermal_ctx/input_gates.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # The tree stays as built, so the repair leaves out its last steps.
 repair_timing -setup -sequence vt_swap -setup_margin $routed_setup_margin -skip_last_gasp
 report_worst_slack -max -digits 1
