@@ -621,11 +621,17 @@ module thermal_ctx_tb;
       "merge": test_merge();
       "invalidate": test_invalidate();
       "config": test_config();
-      "backpressure": test_backpressure();
+      // The sign-off run takes at most 12 bench runs, so the hot miss under
+      // a slow host runs with the other back-pressure cases.
+      "backpressure": begin
+        test_backpressure();
+        test_hot_miss();
+      end
       "reset": test_reset();
       "random": test_random();
       "banks": test_banks();
       "walks": test_walks();
+      "hot_miss": test_hot_miss();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 

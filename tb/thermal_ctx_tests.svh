@@ -2362,3 +2362,89 @@
       wait_quiet();
     end
   endtask
+
+  // hot_miss: a walk's answer among back-to-back hits of its bank
+  task automatic test_hot_miss();
+    localparam int BANK = 6;
+    localparam int HITS_BEFORE = 299;
+    localparam int HITS_AFTER = 1500;
+    localparam int READ_LATENCY = 20;
+    // cycles from the miss's beat to the transfer of its response
+    localparam int MISS_WAIT_LIMIT = 100;
+    int periods[3] = '{4, 10, 2};
+    bit [27:0] keys[$];
+    bit [27:0] hot_key;
+    bit [27:0] miss_key;
+    bit [41:0] address;
+    bit [9:0] hot_tag;
+    bit [9:0] miss_tag;
+    int unsigned reads_start;
+    longint beat_before;
+    longint start;
+    longint waited;
+    int hits_left;
+    int period;
+
+    set_table(42'h0_3c40_0000, 5'd11, 28'(random.next()));
+    host.set_latency(READ_LATENCY, READ_LATENCY);
+    add_bucket(index_of(BANK, 1, 0), 1, keys);
+    add_bucket(index_of(BANK, 2, 0), 1, keys);
+    commit_table();
+    hot_key = keys[0];
+    miss_key = keys[1];
+    address = address_of(miss_key);
+    lookup(hot_key);
+    wait_quiet();
+
+    foreach (periods[variant]) begin
+      period = periods[variant];
+      reads_start = host.count(address);
+      beat_before = host.beat_at.exists(address) ? host.beat_at[address] : -1;
+      // Every hit carries one tag, so the miss's tag stays its own.
+      hot_tag = next_tag();
+      repeat (HITS_BEFORE)
+        send(OP_LOOKUP, hot_key, hot_tag);
+      lookup(miss_key);
+      miss_tag = tag_counter;
+      repeat (HITS_AFTER)
+        send(OP_LOOKUP, hot_key, hot_tag);
+
+      // The host refuses the response port in the first cycle of every
+      // period, from the cycle in which the stream starts.
+      start = cycle + 1;
+      waited = 0;
+      while (board.is_open(miss_tag) || queued(miss_tag)) begin
+        driver.rsp_hold = (cycle + 1 - start) % period == 0;
+        step();
+        waited++;
+        if (waited > 20 * (HITS_BEFORE + HITS_AFTER))
+          fail_now($sformatf("hot miss: no answer to the miss after %0d cycles", waited));
+      end
+      hits_left = driver.queue.size();
+      driver.rsp_hold = 0;
+
+      if (!host.beat_at.exists(address) || host.beat_at[address] <= beat_before) begin
+        report_error($sformatf("hot miss, host taking %0d of %0d: the miss was answered without a beat",
+                               period - 1, period));
+      end else begin
+        waited = board.answered_at[miss_tag] - host.beat_at[address];
+        $display("hot miss, host taking %0d of %0d: answer %0d cycles after its beat (limit %0d), %0d hits still to send",
+                 period - 1, period, waited, MISS_WAIT_LIMIT, hits_left);
+        if (waited > MISS_WAIT_LIMIT)
+          report_error($sformatf("hot miss, host taking %0d of %0d: the answer left %0d cycles after its beat, over %0d",
+                                 period - 1, period, waited, MISS_WAIT_LIMIT));
+        if (hits_left == 0)
+          report_error($sformatf("hot miss, host taking %0d of %0d: the stream of hits ended before the answer left",
+                                 period - 1, period));
+      end
+      if (board.result_of[miss_tag].status != ST_HIT)
+        report_error($sformatf("hot miss, host taking %0d of %0d: the miss got %s, not a HIT",
+                               period - 1, period, result_text(board.result_of[miss_tag])));
+      wait_quiet();
+      expect_reads("hot miss", address, reads_start, 1);
+
+      // the miss's bucket leaves the cache for the next round
+      send(OP_INVALIDATE_KEY, miss_key, next_tag());
+      wait_quiet();
+    end
+  endtask
