@@ -50,7 +50,10 @@ set spare_allowance 6
 # A register nearer than this to the edge of its nearest group's reach gets
 # a group beside it.
 set spare_move_margin 2.5
-set spare_min_groups 39
+# The count follows from the reaches, and this floor is the count of the
+# release's layout (29 dense, 3 base and 4 beside registers at the edge of
+# reach), so that a group lost on the way shows.
+set spare_min_groups 36
 
 # clock tree
 # Clock wires are estimated with M5's resistance, which the router gives them,
