@@ -110,24 +110,24 @@ pin. ``rst_n`` is synchronous and active low, and must be held low for at
 least 16 cycles. The handshake outputs fall at the first edge that samples it
 low, and ``lk_req_ready`` rises within 8 cycles after it is sampled high.
 
-The clock insertion below was measured on the routed layouts of release 1.3
-(the clean build of 6863c25) with
+The clock insertion below was measured on the routed layouts of release 1.4
+(the clean build of 5ed398f) with
 the hand-off SPEF, in one session for each corner, with the 5% derate early
 and late, by the sessions that write the hand-off SDC (``make handoff``, whose
 SDC files repeat these figures in their header). The mean counts only the
 level's own registers, so the top's leaves out the registers inside the
 banks. The reference register is the one the port delays count from, and its
-arrival is given early and late. Release 1.2's top had a mean of 363.9 ps at
-SS and 249.0 ps at FF, release 1.1's 357.9 and 246.0 ps, and release 1.0's
+arrival is given early and late. Release 1.3's top had a mean of 359.6 ps at
+SS and 242.4 ps at FF, release 1.2's 363.9 and 249.0 ps, and release 1.0's
 408.6 and 277.7 ps from its west pin.
 
 ===========  ======  ============  ======================================================  ===============
 Level        Corner  Mean arrival  Reference register (clock pin ``CLK``)                   Early / late
 ===========  ======  ============  ======================================================  ===============
-thermal_ctx  SS      359.6 ps      ``u_merge.g_bank[6].g_entry[3].stored[42]$_DFF_P_``      331.1 / 388.2
-thermal_ctx  FF      242.4 ps      ``u_merge.g_bank[7].g_entry[5].stored[9]$_DFF_P_``       224.4 / 260.4
-ctx_bank     SS      189.2 ps      ``u_walker.tag_valid_q[1][4]$_DFF_P_``                   173.0 / 205.3
-ctx_bank     FF      119.5 ps      ``u_port.fill_data_q[47]$_DFF_P_``                       110.4 / 128.6
+thermal_ctx  SS      357.0 ps      ``u_axi.g_bank[3].g_slot[0].stored[24]$_DFF_P_``         330.4 / 383.6
+thermal_ctx  FF      239.9 ps      ``u_front.g_queue[4].g_entry[0].stored[17]$_DFF_P_``     223.5 / 256.3
+ctx_bank     SS      179.8 ps      ``u_lookup.s2_data_q[40]$_DFFE_PP_``                     163.9 / 195.8
+ctx_bank     FF      113.7 ps      ``u_walker.set_q[7][0]$_DFFE_PP_``                       104.6 / 122.8
 ===========  ======  ============  ======================================================  ===============
 
 For example, at SS an ``lk_req_key`` bit launched by a register that sees the
@@ -193,7 +193,7 @@ Power
 -----
 
 The figures are at the typical corner (TT, 0.7 V, 25 C) on the routed
-layouts of release 1.3 (the clean build of 6863c25), from ``make
+layouts of release 1.4 (the clean build of 5ed398f), from ``make
 power-figures``. The activity is the testbench's sustained workload
 (``+test=workload``, seed 1) simulated on the routed netlists, with every pin
 annotated from its dump. Full load is the window from 13,918.5 to
@@ -206,23 +206,24 @@ Power (mW)             Standard cells        SRAMs (estimate)
 ---------------------  --------------------  ----------------------
 Part                   Idle      Full load   Idle        Full load
 =====================  ========  ==========  ==========  ==========
-one bank (mean of 8)   0.419     8.907       0.644       14.169
-top's own cells        3.800     8.124       --          --
-whole block            7.149     79.379      5.156       113.354
+one bank (mean of 8)   0.363     8.946       0.644       14.176
+top's own cells        4.016     8.505       --          --
+whole block            6.919     80.076      5.156       113.405
 =====================  ========  ==========  ==========  ==========
 
 The idle figure is the card's idle rating. In it every one of the 128 clock
-gates of the banks is closed, and 190 of the top's 194 (gates and their
-copies). The four that stay open are the output registers' gates of the
-response merge and of the AXI read port, each with one copy, whose enable is
-1 whenever the output register is empty. The standard cells' idle power is
-9.0% of their full-load power, against the specification's 15%. Leakage is
-0.96 mW of the idle figure at TT, the spares' included, and was not computed
-at SS. Release 1.2 drew 6.975 mW at idle and 78.667 mW at full load, and its
-top's own cells 3.626 and 7.378 mW; release 1.1 drew 6.816 and 79.731 mW,
-and release 1.0 7.784 and 80.343 mW. The top's own cells draw more in
-release 1.3 because its tree has more buffers at the lower placement density
-and the spine's planned repeaters switch with the buses they carry.
+gates of the banks is closed, and 197 of the top's 200 (gates and their
+copies). The three that stay open are the output registers' gates of the
+response merge and of the AXI read port, the latter with one copy, whose
+enable is 1 whenever the output register is empty. The standard cells' idle
+power is 8.6% of their full-load power, against the specification's 15%.
+Leakage is 0.78 mW of the idle figure at TT, the spares' included, and was
+not computed at SS. Release 1.3 drew 7.149 mW at idle and 79.379 mW at full
+load, and its top's own cells 3.800 and 8.124 mW; release 1.2 drew 6.975 and
+78.667 mW, and its top's own cells 3.626 and 7.378 mW. The top's own cells
+draw more since release 1.3 because its tree has more buffers at the lower
+placement density and the spine's planned repeaters switch with the buses
+they carry.
 
 The SRAM figures are estimates. The SRAM views charge a flat energy on each
 clock edge whatever the enables do, so the SRAM columns follow the SRAMs'
@@ -230,32 +231,28 @@ clock gating and not their reads and writes. The drop analysis uses the
 specification's 4 mW per 256x128 and 1.5 mW per 256x32 instead, 17.5 mW a
 bank and 140 mW for the block.
 
-Spare cells and release 1.2.1
------------------------------
+Spare cells
+-----------
 
-From release 1.2 both levels carry spare cells for metal-only fixes: 39
-groups in each bank and 50 in the top's spine in release 1.2 (52 in release
-1.3), each of two INVx2, a BUFx2,
-two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1, a DFFHQNx1 and an
+Both levels carry spare cells for metal-only fixes: 36 groups in each bank
+and 52 in the top's spine in release 1.4, each of two INVx2, a BUFx2, two
+NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1, a DFFHQNx1 and an
 HB1xp67, with a TIELO that holds every input low. Their outputs are open and
 their names begin with ``spare_``, so they appear in the routed netlists, the
 GDS and the LEF's obstructions like any other cell, draw leakage only, and
 time nothing. They are no scan flip-flops and sit on no chain.
 
-Release 1.2.1 changes one behaviour: an AXI read beat with RRESP = EXOKAY is
-taken as an error, like SLVERR and DECERR (Thermal-CTX interface,
-Encodings). Nothing changes at the ports, in the pins or outline, in the
-bank, or in the clock and reset. The fix joins a spare NOR2 and inverter of
-the top in front of the AXI unit's ``fill_resp[1]`` register, on the path from
-``m_axi_rresp`` that already runs through hold cells. The top's LEF of
-release 1.2.1 is the same as release 1.2's. Its Liberty views differ in the
-arcs of ``m_axi_rresp``, whose setup rises by up to 125 ps at SS and 55 ps at
-FF across the tables and whose hold eases as much, and by at most 3.4 ps in
-those of ``m_axi_araddr``, ``m_axi_rid`` and ``m_axi_rdata``. Releases 1.2 and
-1.2.1 build from commit 8a6c1e6, whose ``make eco-views`` writes release
-1.2.1's views. The RTL now holds the change, so EXOKAY is an error in every
-later release. Release 1.3 (commit 6863c25) is a new layout of the top on
-the same bank, with new base layers; its views replace release 1.2.1's.
+Changes at the bank's ports
+---------------------------
+
+From release 1.4 the bank's ``fill_resp`` input is one bit, the error flag
+that the top sets for SLVERR, DECERR and EXOKAY, and the bank has 787 pins.
+Before, it was two bits, of which the bank read bit 1 alone. An AXI read beat
+with RRESP = EXOKAY has been an error since release 1.2.1, whose ECO put the
+fix in front of the AXI unit's register. Releases 1.2 and 1.2.1 build from
+commit 8a6c1e6, where the ECO's scripts run, and release 1.3 from commit
+6863c25. Release 1.4's views replace theirs, and a bank of release 1.4 does
+not fit a top of an earlier release.
 
 Not analysed
 ------------

@@ -701,9 +701,9 @@ measured difference after the leaf trees are built, a stage at a time, until
 the top's mean arrival is within 15 ps of the banks' registers at SS. A pad
 moves every register of the top one level down, and the group balance has
 already taken some to 12 levels, so a pad goes in only where the deepest
-register stays within 12 levels. In release 1.3 the alignment asked for one
-pad, against 19.6 ps of difference at the placement's estimate, and left it
-out: with it, 21 registers stood at 13 levels.
+register stays within 12 levels. In release 1.4 the difference at the
+placement's estimate is 14.1 ps, within the 15 ps, so the alignment adds no
+pad, and the routed top's registers come about 8 ps before the banks'.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -1099,15 +1099,14 @@ density of 0.35.
 Stations             65.7    215.7  365.7  515.7  665.7  beside a  taps  All
                                                           source
 ===================  ======  =====  =====  =====  =====  ========  ====  =====
-repeaters            96      885    1,211  974    715    1,026     88    4,995
+repeaters            100     897    1,280  989    714    1,037     155   5,172
 ===================  ======  =====  =====  =====  =====  ========  ====  =====
 
-By class the plan builds 2,170 repeaters on the fill bus (88 of them taps),
-1,133 on the responses, 720 on the read requests, 536 on the scan
-feedthroughs, 242 on the lookup requests, 184 on the configuration bus and
-10 on the credits. The first build of the plan, before a line's stations
-reached past its farthest sinks (Stations), had 4,842. The request credits and the resets reach their banks within
-60 um of their sources and need none.
+By class the plan builds 2,221 repeaters on the fill bus (145 of them taps),
+1,162 on the responses, 785 on the read requests, 544 on the scan
+feedthroughs, 250 on the lookup requests, 193 on the configuration bus and
+17 on the credits. The request credits and the resets reach their banks
+within 60 um of their sources and need none.
 
 Timing against the budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1119,37 +1118,36 @@ version 2:
 ====================  =================  =========
 Interface             Worst (ps)         Version 2
 ====================  =================  =========
-request (in)          384.9, u_bank3     630
-request credit (out)  224.7, u_bank7     440
-response (out)        516.4, u_bank7     590
-response credit (in)  335.7, u_bank7     610
-read request (out)    487.9, u_bank4     580
-read credit (in)      379.9, u_bank4     570
-fill (in)             582.6, u_bank4     640
-configuration (in)    522.4, u_bank7     640
-reset (in)            170.1, u_bank7     480
-scan in (in)          658.7, u_bank5     690
-scan out (out)        676.2, u_bank5     680
+request (in)          380.6, u_bank3     630
+request credit (out)  195.9, u_bank7     440
+response (out)        583.4, u_bank7     590
+response credit (in)  378.7, u_bank4     610
+read request (out)    478.5, u_bank4     580
+read credit (in)      406.3, u_bank1     570
+fill (in)             561.8, u_bank0     640
+configuration (in)    546.4, u_bank7     640
+reset (in)            210.1, u_bank3     480
+scan in (in)          679.5, u_bank1     690
+scan out (out)        667.2, u_bank5     680
 ====================  =================  =========
 
-These are release 1.3's figures. The scan outputs keep the least margin,
-3.8 ps, with no threshold swap on the scan feedthroughs after routing; in
-the release 1.3 candidate the scan inputs kept 11.6 ps and the scan outputs
-25 ps, and release 1.2 held the scan inputs at 678.1 ps with a swap.
-Between layouts built with the same settings these figures moved by up to
-20 ps, so the scan ports stay the interfaces to watch. The release record
-(``runs/release_1.3.rst``) gives the sign-off figures.
+These are release 1.4's figures. The responses keep the least margin,
+6.6 ps at ``u_bank7``, and the scan inputs 10.5 ps, with no threshold swap
+on the scan feedthroughs after routing. Between layouts built with the same settings
+these figures moved by up to 20 ps, so the scan ports and the responses stay
+the interfaces to watch. The release record (``runs/release_1.4.rst``) gives
+the sign-off figures.
 
 Count and what is left to repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan's count is its 4,995 repeaters and the repair that it leaves: in
+The plan's count is its repeaters and the repair that it leaves: in
 release 1.2 the nets outside the classes took 2,405 of the repair's buffers
-and inverters (1,065 and 1,340), and the classes 10,577. The plan's count is
-therefore 7,400, and the release's ceiling for the planned repeaters and the
-setup repair's buffers and inverters together is that count plus 10%, 8,140.
-The plan's first count, 4,842 repeaters, set 7,972. Release 1.3 has 4,995
-and 2,722 (1,619 buffers and 1,103 inverters), 7,717 in all, within both.
+and inverters (1,065 and 1,340), and the classes 10,577. With release 1.3's
+4,995 repeaters the plan's count was therefore 7,400, and the ceiling for the
+planned repeaters and the setup repair's buffers and inverters together is
+that count plus 10%, 8,140. Release 1.4 has 5,172 and 2,846 (1,723 buffers
+and 1,123 inverters), 8,018 in all, within it.
 
 The layout's repair keeps everything else: the nets inside each unit, the
 first net of every line from its source to the first repeater, the lookup
@@ -1169,8 +1167,9 @@ extracted wires a 150 um fill stage with its legs to the pins reached
 routing, the stage that repairs setup by threshold swaps also takes every
 planned repeater whose wire leaves one of its sinks an edge over 280 ps at
 SS, on the flow's own extraction, to SLVT, which keeps its footprint and its
-wires. In release 1.3 four fill repeaters at 365.7 um went to SLVT (281.9 to
-311.2 ps on the flow's extraction), and sign-off's electrical check passes.
+wires. In release 1.4 two fill repeaters, one request repeater and one
+response repeater went to SLVT (281.5 to 291.6 ps on the flow's extraction),
+and sign-off's electrical check passes with 283.3 ps at worst.
 
 
 Spare cells and ECOs
@@ -1279,15 +1278,16 @@ from the spare check on each level's final layout:
 Level                     Groups  Dense  Beside  Base  Spares  Function cells  Spares and ties
 ========================  ======  =====  ======  ====  ======  ==============  ================
 ctx_bank, 1.2 and 1.3     39      30     7       2     468     31,689          1.60%
+ctx_bank, release 1.4     36      29     4       3     432     30,371          1.54%
 thermal_ctx, release 1.2  50      34     0       16    600     33,159          1.96%
-thermal_ctx, release 1.3  55      39     1       15    660     29,228          2.45%
+thermal_ctx, release 1.4  52      43     0       9     624     29,480          2.29%
 ========================  ======  =====  ======  ====  ======  ==============  ================
 
-In release 1.3 the top's registers spread over more of the spine at the lower
-placement density (Spine wires), which takes five more groups, and the
+From release 1.3 the top's registers spread over more of the spine at the
+lower placement density (Spine wires), which takes more groups, and the
 repair's cells fell by about 4,000, so the share rose past 2%. By the rule
-above the top's reach would grow until the share is back within 2%. Release
-1.3 keeps 30 um, and the share is listed as open.
+above the top's reach would grow until the share is back within 2%. The top
+keeps 30 um, and the share is listed as open.
 
 Dense, Beside and Base split the groups by the rule that placed them. Spares
 count the twelve gates and flip-flops of a group, and the share counts its tie

@@ -39,6 +39,10 @@ Run                      RTL        Stage        WNS (ps)  TNS (ps)  Hold      O
 ``thermal_ctx_spine``    work tree  sign-off*    +43.2     0         +9.6      19         0      5,470
 ``thermal_ctx_1.3rc``    04f4d17    sign-off     +43.2     0         +9.6      19         0      5,470
 ``thermal_ctx_1.3``      6863c25    sign-off     +46.6     0         +7.4      31         0      5,533
+``thermal_ctx_14``       work tree  sign-off*    +25.6     0         +5.3      81         --     --
+``thermal_ctx_14b``      work tree  sign-off*    +13.7     0         +2.5      91         --     --
+``ctx_bank_1.4``         5ed398f    sign-off     +49.5     0         +12.3     1,730      0      10,665
+``thermal_ctx_1.4``      5ed398f    sign-off     +24.0     0         +7.9      85         0      5,585
 =======================  =========  ===========  ========  ========  ========  =========  =====  ============
 
 Area is the cell area with the SRAMs, by Liberty at synthesis and by LEF after
@@ -96,7 +100,13 @@ sign-off's slack and electrical checks alone; pictures
 not released. ``release_1.3.rst`` is the release run of release 1.3 at
 6863c25 (run ``thermal_ctx_1.3``, run AB of ``spine_1.3.rst``, pictures
 ``thermal_ctx_route_11.png`` and ``thermal_ctx_spine_11.png``), and
-``top_clock_1.3.rst`` its top's clock report.
+``top_clock_1.3.rst`` its top's clock report. ``release_1.4.rst`` is the
+release run of release 1.4 at 5ed398f (runs ``ctx_bank_1.4`` and
+``thermal_ctx_1.4``, run 14d there, with the working runs 14 and 14b, whose
+sign-off figures marked \* come from sign-off's slack and electrical checks
+alone; pictures ``thermal_ctx_route_12.png``, ``thermal_ctx_spine_12.png``
+and ``ctx_bank_route_6.png``), and ``top_clock_1.4.rst`` its top's clock
+report.
 
 The RTL freeze, with the reasons for the last RTL changes, is in
 ``rtl_freeze.rst``.
