@@ -361,10 +361,13 @@ The second is when its response path is full. The response path fills when
 the host holds ``lk_rsp_ready`` low or when other banks' responses take the
 output. The third is when the answer of a read (a walk outcome) has waited
 while 8 newer requests of its bank were taken. The bank then takes no request
-until that answer has entered its response path, which it does as soon as the
-path has room. So an answer that a read has found
-is overtaken by at most 8 newer requests of its bank, and it leaves the block
-a bounded time after its beat, as long as the host keeps taking responses.
+until an answer has entered its response path, which it does as soon as the
+path has room, and the count starts again. Answers enter one at a time, each
+lookup that waited on a read with its own, in turn among the reads. So an
+answer that a read has found is overtaken by at most 8 newer requests of its
+bank for each answer that enters ahead of it and for itself, and it leaves the
+block a bounded time after its beat, as long as the host keeps taking
+responses.
 Misses that cannot join a read already in progress or start their own wait in
 the bank's miss queue, so hits of that bank keep flowing until the miss queue
 fills.
@@ -411,8 +414,9 @@ entry to F2 and sends INVALIDATE_KEY(K). If the INVALIDATE_KEY reaches the
 bank's compare stage while the HIT still waits, the HIT is thrown away and the
 chain is read again, so the response leaves after the DONE and carries F2.
 Once 8 newer requests of the bank have passed the waiting HIT, the bank holds
-the INVALIDATE_KEY back until the HIT has entered the response path, and the
-HIT then leaves before the DONE with F1 (see Flow control). A LOOKUP of K
+the INVALIDATE_KEY back until an answer has entered the response path. If the
+HIT is the only answer waiting, it leaves before the DONE with F1, and
+otherwise either outcome may be seen (see Flow control). A LOOKUP of K
 taken after the DONE gets F2 and never a thrown-away HIT.
 Second, a lookup of K waits in the miss queue after a cached bucket showed a
 valid link. If INVALIDATE_KEY(K) comes before it leaves the queue, it starts

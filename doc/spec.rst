@@ -483,13 +483,16 @@ pipeline and one more for a request taken in the same cycle.
 While hits stream in, each entry that a response credit frees could go to a
 new hit, and a waiting outcome would never find its two spare entries. So the
 bank counts the requests that it takes from its FIFO while an outcome waits,
-and after 8 of them it takes no more until an outcome has entered the queue
-(``BANK_OUTCOME_PASSES``). Replays and fills go on, and the requests already in
-the pipeline enter ahead of the outcome. The outcome then enters as soon as the
-top has returned enough response credits for the queue to fall to two entries.
-A walk outcome therefore waits behind at most 8 newer requests. While the
-response path is full and no credit returns, nothing passes the outcome, so an
-INVALIDATE_KEY of its bucket can still reach it in the compare stage.
+and after 8 of them it takes no more until an outcome has entered the queue,
+and the count then starts again (``BANK_OUTCOME_PASSES``). Replays and fills
+go on, and the requests already in the pipeline enter ahead of the outcome.
+The outcome then enters as soon as the top has returned enough response
+credits for the queue to fall to two entries. Outcomes enter one at a time,
+one for each lookup that waited on a read, in turn among the walks. A walk
+outcome therefore waits behind at most 8 newer requests for each outcome that
+enters ahead of it and for itself. While the response path is full and no
+credit returns, nothing passes the outcome, so an INVALIDATE_KEY of its bucket
+can still reach it in the compare stage.
 
 The DONE of INVALIDATE_KEY enters the queue from the decision stage, one
 cycle after its compare has marked the walks. A walk outcome that entered
